@@ -1,0 +1,434 @@
+Cubeb-TRK specification
+=======================
+
+Cubeb-TRK is the batch block tracker of an indoor positioning chip. It stores
+a captured block of 8,192 four-bit I/Q samples and correlates it against one
+satellite's 4,092-chip pilot code over 48 delay hypotheses at 1/8 chip, up to
+8 Doppler-rate hypotheses and 32 Doppler bins. After the last pass it refines
+code phase, Doppler and rate by parabolic interpolation around the power peak
+and raises ``irq_done``. The block is one flat hard macro, ``cubeb_trk``, on
+IHP SG13G2, clocked at 122.76 MHz.
+
+This document is the specification. Ports, registers and the outcome of
+colliding requests are in the interface guide (doc/interface.rst). Every number
+that a test needs is given once, here or there. The reference model in
+``model/`` implements this document bit for bit.
+
+Sizes
+-----
+
+======================== ============================ ==========================================
+quantity                 value                        derivation
+======================== ============================ ==========================================
+core clock               122.76 MHz, 8.146 ns         60 cycles for each sample at 2.046 MS/s
+block                    8,192 samples, 4 ms          two samples for each chip, 1.023 Mchip/s
+lanes L                  12 (parameter ``LANES``)     48 hypotheses over G = 48 / L groups
+lanes built              L + 2 = 14                   one guard lane at each end of a pass
+delay groups G           4                            one pass for each group and rate
+lane spacing             G / 8 chip = 1/2 chip        see `Delay groups`_
+sub-blocks               32 of 256 samples            FFT input, bins 250 Hz apart
+pass                     8,192 cycles                 one sample for each cycle
+update                   P = groups x rates passes    P x 8,192 + drain
+drain                    about 900 cycles at L = 12   last unload, FFT, search, interpolation
+full grid                32 passes, about 263,000     block period 491,520 cycles
+======================== ============================ ==========================================
+
+The lane count is a parameter of ``cubeb_trk`` and of the model. It was set at
+the first synthesis to the value, 8 or 12, whose cell count came nearest the
+planned 32,000 cells (see runs/).
+
+The drain is the time from the end of the last pass to ``irq_done``. It holds
+the unload of the last sub-block (L + 2 writes), the FFT of the last slot
+(32 (L + 2) cycles plus about 70 of pipeline), the search of its main lanes
+(16 L reads), about ten cross reads and three 8-step divisions. At L = 12 this
+is about 900 cycles, inside the 1,500 that the sustained-workload target allows.
+
+Data flow
+---------
+
+A pass replays the whole stored block once, at one sample for each core cycle,
+through the carrier NCO and wipe-off into one registered broadcast sample. Each
+lane adds or subtracts that sample, by its own code chip, into a 16-bit complex
+accumulator. Every 256 samples each lane hands its sum to an unload register,
+and the unload chain writes the L + 2 sums into the pass's slot of the surface
+SRAMs before the next sub-block ends.
+
+During pass n + 1 the FFT reads slot n, transforms its L + 2 frames of 32 sums
+and writes the bins back in place. The peak search then scans the main lanes of
+slot n and reads the cross of the pass maximum. After the last pass the drain
+finishes the last slot, the interpolation runs and the results are posted.
+
+Passes run with the delay group outside and the rate inside, so that the
+previous and next pass of a pass are its rate neighbours. For an update with
+groups ``g0`` to ``g0 + NG - 1`` and ``NR`` rates, pass n has group
+``g0 + n div NR`` and rate index ``r = n mod NR``.
+
+Delay groups
+~~~~~~~~~~~~
+
+At 2.046 MS/s and 1.023 Mchip/s every sample falls half a chip after the one
+before it. Hypotheses 1/8 chip apart therefore select the same chip for every
+sample in runs of four, and two neighbouring hypotheses usually give equal
+powers. To keep the interpolation's neighbours distinct, the delay groups are
+interleaved: lane j (0 to L - 1) of group g carries hypothesis
+
+    d = G j + g
+
+so the lanes of one pass lie G/8 chip apart (half a chip at L = 12) and span
+the whole window of 48 hypotheses. The guard lanes carry d = g - G (below lane
+0) and d = G L + g (above lane L - 1), so both lie outside the searched window.
+Built lane k (0 to L + 1) is guard, main lanes j = k - 1, guard.
+
+The peak found at hypothesis d stands for the run of hypotheses that select the
+same chips. The reported delay is referred to the centre of that run (see
+`Results`_).
+
+Arithmetic
+----------
+
+Every value is an integer. ``>>`` is an arithmetic shift (floor division by a
+power of two), ``mod`` gives a result of the sign of the divisor, and
+``sat(lo, hi, x)`` clamps x to the range.
+
+Samples
+~~~~~~~
+
+``smp_data[7:4]`` is I and ``smp_data[3:0]`` is Q, each a 4-bit two's complement
+number (-8 to 7). Sample i of a block (0 to 8,191) is stored in byte ``i mod 8``
+of word ``i div 8`` of its half: bits ``[8b+7:8b]`` hold ``{I, Q}`` for byte b.
+Half 0 is ``u_sample_ram0`` (words 0 to 511) and ``u_sample_ram1`` (words 512 to
+1,023); half 1 is ``u_sample_ram2`` and ``u_sample_ram3`` in the same way.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The carrier registers (interface guide) are copied at start: ``CARR_FREQ``
+(signed 32 bits, in 2^-32 cycles per sample, the frequency at sample 4,096),
+``CARR_PHASE`` (unsigned 32 bits, in 2^-32 cycles, the phase at sample 0),
+``RATE_BASE`` and ``RATE_STEP`` (signed 32 bits, in 2^-48 cycles per sample
+squared). For rate index r the pass uses
+
+    s = RATE_BASE + r RATE_STEP
+    F(0) = (CARR_FREQ << 16) - (s << 12)          (48 bits, wraps)
+    PH(0) = CARR_PHASE                             (32 bits, wraps)
+
+and for each sample i of the pass
+
+    a = PH(i) >> 24                                (table address, 0 to 255)
+    PH(i + 1) = (PH(i) + (F(i) >> 16)) mod 2^32
+    F(i + 1) = F(i) + s                            (as a signed 48-bit value)
+
+so every rate hypothesis has the same frequency ``CARR_FREQ`` at the middle of
+the block, and the reported Doppler refers to sample 4,096. Starting each rate
+at the same start frequency would shift the mean frequency by the rate times
+half the block, and the rate interpolation would then measure Doppler error.
+
+Wipe-off
+~~~~~~~~
+
+The 8-bit table holds ``COS(a) = floor(127 cos(2 pi a / 256) + 0.5)`` and
+``SIN(a) = COS((a - 64) mod 256)``. With the stored sample (I, Q):
+
+    x = I COS(a) + Q SIN(a)
+    y = Q COS(a) - I SIN(a)
+    wI = sat(-64, 63, (x + 16) >> 5)
+    wQ = sat(-64, 63, (y + 16) >> 5)
+
+(wI, wQ) is the broadcast sample, 7 bits each, rounded half up.
+
+Code replica
+~~~~~~~~~~~~
+
+Chip c (0 to 4,091) of code bank b is bit ``c mod 16`` of word ``c div 16`` of
+``u_code_ram<b>``. The code NCO phase, in 2^-24 chip, is
+
+    CP(i) = (CODE_CHIP 2^24 + CODE_FRAC + i CODE_RATE) mod (4092 2^24)
+
+with ``CODE_CHIP`` (0 to 4,091), ``CODE_FRAC`` and ``CODE_RATE`` (24-bit
+fractions) copied at start. Lane k of group g uses hypothesis
+``d = G (k - 1) + g`` and for sample i the chip
+
+    chip(k, i) = floor((CP(i) + d 2^21) / 2^24) mod 4092
+
+Chip value 0 stands for +1 and 1 for -1. Every lane of a pass needs chips from a
+window of 8 consecutive chips for each sample, at L = 8 and at L = 12.
+
+Lanes
+~~~~~
+
+Lane k adds (wI, wQ) for chip 0 and subtracts it for chip 1. Sub-block m (0 to
+31) covers samples 256 m to 256 m + 255. The sum S(k, m) is a 16-bit complex
+value, which cannot overflow (256 x 64 = 16,384).
+
+Surface slots
+~~~~~~~~~~~~~
+
+Pass n of an update uses slot ``s = n mod 4``, which lies in
+``u_surface_ram<s mod 2>`` from word ``256 (s div 2)``. Lane k occupies the 16
+words from ``256 (s div 2) + 16 k``. A complex value is packed as 32 bits with
+the real part in bits [15:0] and the imaginary part in bits [31:16]. On input
+word w of a lane holds S(k, 2w) in bits [31:0] and S(k, 2w + 1) in bits [63:32];
+each half is written with the bit mask. At L = 12 a slot is 224 words, so two
+slots fit in each SRAM.
+
+FFT
+~~~
+
+The FFT is a 32-point radix-2 decimation-in-frequency transform of
+``x(m) = S(k, m)``, built as a single-path delay-feedback pipeline of five stages
+with the changed output order of the multipath delay-feedback processor
+("Design of a Multipath Delay Feedback (MDF) FFT processor for OFDM", section
+IV). Stages 1 and 2 share one complex multiplier, stage 3 has the second and
+stage 4 multiplies by -j with a swap.
+
+Stage t (1 to 5) works on blocks of ``2 h`` values, ``h = 16 >> (t - 1)``. For
+position p (0 to h - 1) of a block with inputs a = x(p) and b = x(p + h):
+
+    top(p) = H(a + b)
+    bottom(p) = M(H(a - b), e)        with e = p 2^(t-1), a power of W = exp(-j 2 pi / 32)
+
+where ``H(z) = (z + 1) >> 1`` on each part (halved, rounded half up, always
+within 16 bits). The top values form the first half of the block passed to the
+next stage and the bottom values the second half. The twiddle multiply is
+
+    M(z, 0) = z
+    M(z, e) = (sat16((zr wr - zi wi + 1024) >> 11), sat16((zr wi + zi wr + 1024) >> 11))
+    wr = floor(2048 cos(2 pi e / 32) + 0.5), wi = floor(-2048 sin(2 pi e / 32) + 0.5)
+
+All twiddles with e from 1 to 15 lie within 12 bits (-2,048 to 2,047). Stage 4
+uses only e = 0 and e = 8 (-j, which the multiplier gives exactly as
+``(zi, sat16(-zr))``); stage 5 has no multiply. The result X(f) equals the DFT
+of the sums divided by 32, within the rounding above.
+
+The pipeline's bins leave the last stage in the order
+
+    0 16 8 24 4 20 12 28 2 18 10 26 6 22 14 30 3 19 11 27 7 23 15 31 1 17 9 25 5 21 13 29
+
+which differs from plain bit reversal because stage 2 returns the second
+16-point half with its products ahead of its sums, so that the shared
+multiplier is busy in every cycle. Bins f and f + 16 leave back to back, and
+the FFT writes each pair in place: output word u (0 to 15) of lane k holds
+``X(phi(u))`` in bits [31:0] and ``X(phi(u) + 16)`` in bits [63:32], with
+
+    phi(u) = bitrev4(u xor (4 (u div 8)))
+
+Powers
+~~~~~~
+
+The power of a bin is formed from the upper 12 bits of each part:
+
+    P = (re >> 4)^2 + (im >> 4)^2                 (unsigned, at most 2^23)
+
+Peak search
+~~~~~~~~~~~
+
+The search of slot n scans the main lanes k = 1 to L, in each lane words u = 0
+to 15, and in each word bits [31:0] before bits [63:32]. The first value sets
+the pass maximum, and a later value replaces it only when strictly larger. The
+pass maximum (k, f, P0) then gets its cross:
+
+============ ============================================ =====================================
+neighbour    value                                        missing when
+============ ============================================ =====================================
+delay -      slot n, lane k - 1, bin f                    never (guard lane at k = 1)
+delay +      slot n, lane k + 1, bin f                    never (guard lane at k = L)
+Doppler -    slot n, lane k, bin (f - 1) mod 32           never
+Doppler +    slot n, lane k, bin (f + 1) mod 32           never
+rate -       slot n - 1, lane k, bin f                    r = 0
+rate +       slot n + 1, lane k, bin f, read after        r = NR - 1
+             the search of slot n + 1
+============ ============================================ =====================================
+
+The pass maximum with its cross is a candidate. Candidates are compared with
+the update maximum in pass order, once complete: the first sets it, and a later
+one replaces it only when its P0 is strictly larger. Slots n - 1 to n + 1 are
+then all still intact, because slot n - 1 is rewritten only in pass n + 3.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each axis with neighbours (Pm, P0, Pp) the offset, in 1/256 of that axis's
+step, is
+
+    N = Pm - Pp
+    D = Pm - 2 P0 + Pp
+    off = 0                                     if D >= 0
+    off = -sign(N) floor(128 |N| / |D|)         otherwise (0 to 128 in size)
+
+which is the vertex of the parabola through the three points,
+``N / (2 D)``, truncated towards zero. Equal neighbours and centre give zero.
+The axes differ only in their edge rules:
+
+* delay: if delay - is above P0, off = -128 and status bit ``EDGE_LOW`` is set;
+  else if delay + is above P0, off = +128 and ``EDGE_HIGH`` is set. Only a guard
+  lane can exceed P0, so the peak then lies at the edge of the window.
+* Doppler: no edge rule.
+* rate: off = 0 when either rate neighbour is missing.
+
+Results
+~~~~~~~
+
+The winning candidate has group g, rate index r, lane k (j = k - 1) and bin f.
+Its hypothesis is ``d = G j + g``. The run of hypotheses that select the same
+chips as d is found from the middle-of-block code phase
+``e = (CP(4096) >> 21) mod 8``, in eighths of a chip:
+
+    c2 = 8 floor((e + d) / 4) - 2 e + 3          (twice the run's centre)
+    RESULT_DELAY = 128 c2 + G off_delay          (1/256 hypothesis, 1/2,048 chip)
+    RESULT_DOPPLER = 256 fs + off_doppler        (1/256 bin, fs = f - 32 for f >= 16, else f)
+    RESULT_RATE = 256 r + off_rate               (1/256 rate step)
+    RESULT_POWER = P0
+
+Bins are 250 Hz apart, and a positive bin is a carrier above ``CARR_FREQ``.
+
+Stall
+-----
+
+One registered stall freezes replay, wipe-off, lanes, the unload chain, the FFT,
+search, interpolation and the pass counters in the cycle after it is requested,
+with no skid buffer. Capture and the register port never stall. The request
+comes from the stall generator, only while an update runs: a 16-bit Galois LFSR
+with the feedback mask 0xB400, seeded from ``STALL.SEED`` at start (a seed of 0
+is taken as 1), steps once in every cycle of the update, and a stall is
+requested in each cycle in which its low 8 bits are below ``STALL.DENSITY``.
+A density of 0 never stalls and 255 stalls in 255 of 256 steps on average.
+
+The stall register is cloned, one copy for each region (replay, lanes, FFT,
+search, surface port), and each copy drives the enables of that region's clock
+gates and SRAM enables. No SRAM access is issued in a stalled cycle. A read
+issued before the stall is taken into its read register on the first free
+cycle, since the SRAM's output holds until its next read. Results are the same
+at every stall density; only the update's length changes.
+
+Capture and start
+-----------------
+
+Each half is empty, filling, complete or in use, and of two complete halves one
+is the newest. While ``CAPTURE.ARM`` is 1, a strobe with ``smp_epoch`` starts a
+block in an empty half (half 0 first) or else in the complete half that is not
+the newest. With no such half the block is skipped until the next epoch and the
+sticky status bit ``OVERRUN`` is set. The sample that carries the epoch is
+sample 0. After 8,192 strobes the half is complete and becomes the newest. An
+epoch before that discards the block, sets ``SHORT_BLOCK`` and, with the half
+now empty, starts a new block by the rule above. Clearing ``ARM`` stops new
+blocks only; a block already filling completes.
+
+A start takes the newest complete half and marks it in use until the update is
+done; the half is then empty. A start with no complete half, with an update
+running, or with a pass setting out of range is refused with ``reg_err``.
+Configuration registers are copied at start, so writes during an update apply
+to the next one.
+
+Memories
+--------
+
+=================================== ================================== ======================================
+instance                            macro                              use
+=================================== ================================== ======================================
+``u_sample_ram0`` .. ``u_sample_ram3`` RM_IHPSG13_1P_512x64_c2_bm_bist  half 0 is RAMs 0 and 1, half 1 RAMs 2 and 3
+``u_code_ram0``, ``u_code_ram1``    RM_IHPSG13_1P_256x16_c2_bm_bist    4,092 chips each; one is loaded while
+                                                                       an update reads the other
+``u_surface_ram0``, ``u_surface_ram1`` RM_IHPSG13_1P_512x64_c2_bm_bist  four pass slots, two in each
+=================================== ================================== ======================================
+
+Each macro stands behind a wrapper (``cubeb_sram_512x64``,
+``cubeb_sram_256x16``). The BIST inputs are tied inactive and ``A_DLY`` is tied
+to 1. Every memory is idle while ``scan_mode`` is 1. Read data is taken into a
+register beside the macro's pins and used in the next cycle, because the
+512x64 clock-to-output is 6.4 to 6.6 ns at the slow corner.
+
+The sample halves see one write for every eight strobes from capture and one
+read for every eight samples from replay, always on different halves. The FFT
+alternates reads and writes on the SRAM of the slot it transforms; the other
+surface SRAM carries the unload writes and single cross reads, which the
+surface port orders with the unload first.
+
+Clocks, resets and modes
+------------------------
+
+========= ============= ===================== =======
+clock     port          func and capture      shift
+========= ============= ===================== =======
+core      ``core_clk``  8.146 ns              40 ns
+host      ``host_clk``  20 ns, asynchronous   40 ns
+========= ============= ===================== =======
+
+Each domain has an active-low reset (``core_rst_n``, ``host_rst_n``), asserted
+asynchronously and released through a two-stage reset synchroniser. The only
+crossings are those of the register port, described in the interface guide,
+and the core's ready state into the host domain.
+
+The modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0), ``shift``
+(``scan_mode`` 1, ``scan_en`` timed as an input so that its buffer tree is
+timed) and ``capture`` (``scan_mode`` 1, ``scan_en`` 0, clocks at their
+functional periods). Scan chains are stitched after placement, each within one
+clock domain: chains 0 to 6 on ``core_clk`` and chain 7 on ``host_clk``, and no
+chain ends on a synchroniser's first stage. Clock gates are sg13g2_slgcp_1
+behind ``cubeb_clock_gate``, with ``scan_en`` on the test enable.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as it is high, sized at RTL freeze for
+53% starting utilisation (standard cells and macros over the core area). The
+six 512x64 macros are 784.48 x 191.34 um and the two 256x16 macros 236.8 x
+118.78 um, 956,869 um2 together. The first estimate of the core is
+1,995 x 1,425 um (2.84 mm2), in which the macros take 33.7%.
+
+::
+
+  +------------------------------------------------------------------+
+  | u_sample_ram0 (pins S)    u_sample_ram1 (pins S)    u_code_ram0   |
+  |  capture ------ sample channel, read and write registers -------- |
+  | u_sample_ram2 (pins N)    u_sample_ram3 (pins N)    u_code_ram1   |
+W |                                                  replay, wipe-off | E
+  |   (capture pins)        lane array          sequencer    regport  |
+  |                                                                   |
+  |              FFT        peak search, interpolation                |
+  |  ------ surface channel, read and write registers -------------- |
+  | u_surface_ram0 (pins N)   u_surface_ram1 (pins N)                 |
+  +------------------------------------------------------------------+
+                             scan pins (south)
+
+The two sample halves face each other across a channel of about 100 um, with
+capture at its west end beside the ``smp_`` pins and replay at its east end
+beside the code SRAMs. The lane array is one compact region south of the second
+row, within about 500 um of the broadcast register. The FFT and search sit
+between the lanes and the surface row. Macros are never turned by 90 degrees.
+The gaps between macros in a row are closed by a placement blockage or are at
+least 60 um wide with a soft blockage, because the broadcast and stall nets
+pass through them.
+
+The grid has Metal1 rails, Metal5 straps across the core and over every SRAM
+(whose supply pins run on Metal4), and TopMetal1 straps that form the block's
+supply pins. TopMetal2 belongs to the chip grid, which feeds the block at the
+crossings of its straps. Signals route on Metal1 to TopMetal1. The SRAM clock
+pins hang on an early branch of the core tree, so that read data gains about
+0.3 ns and the SRAM input hold of about 1 ns at the slow corner is eased.
+Clock-tree leaves keep to the kit's fanout limit of 8.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty
+(0.245 ns on the core clock):
+
+============================ ================================ =======================================
+path                         budget                           plan
+============================ ================================ =======================================
+``smp_`` inputs              8.146 - 5.3 - 0.245 = 2.6 ns     registers at the west pins, no logic ahead
+``irq_`` outputs             8.146 - 3.7 - 0.245 = 4.2 ns     registers at the east pins
+``reg_`` inputs and outputs  20 - 8 - 0.6 = 11.4 ns           host-domain registers at the east pins
+512x64 read                  6.8 ns derated clock-to-output   read register at the pins, early SRAM clock
+broadcast to lanes           one cycle                        register, wire, 7-bit negate, 16-bit add
+twiddle multiply             two stages                       cut at the carry-save boundary
+stall to clock-gate enables  one cycle less the gate's setup  cloned registers, trees inside each region
+power                        two stages                       12 x 12 squares, then the sum
+============================ ================================ =======================================
+
+A 16 x 12 multiply alone takes most of a cycle at the slow corner, so the
+twiddle multiply reduces its partial products to two rows in its first stage
+and merges them, with the rounding, in the second. Its latency is absorbed
+inside the feedback loops of stages 1 and 3; stage 2's unmultiplied values pass
+a register chain of the same depth, so that stage 3 still receives one value in
+every cycle, in order.
