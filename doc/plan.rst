@@ -187,8 +187,9 @@ position p (0 to h - 1) of a block with inputs a = x(p) and b = x(p + h):
     top(p) = H(a + b)
     bottom(p) = M(H(a - b), e)        with e = p 2^(t-1), a power of W = exp(-j 2 pi / 32)
 
-where ``H(z) = (z + 1) >> 1`` on each part (halved, rounded half up, always
-within 16 bits). The top values form the first half of the block passed to the
+where ``H(z) = sat16((z + 1) >> 1)`` on each part (halved and rounded half
+up; only a difference of 65,535 needs the saturation, which lane sums never
+reach). The top values form the first half of the block passed to the
 next stage and the bottom values the second half. The twiddle multiply is
 
     M(z, 0) = z
