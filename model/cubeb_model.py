@@ -60,8 +60,8 @@ TWIDDLES = twiddle_table()
 
 
 def halve(z):
-    # Saturate the halved value. Only a - b = 65,535 (32,767 minus -32,768)
-    # gives 32,768, which does not fit 16 bits; lane sums never get there.
+    # Only a - b = 65,535 halves to 32,768 and saturates. Lane sums never
+    # come near it, but full-scale unit tests do.
     return sat16((z[0] + 1) >> 1), sat16((z[1] + 1) >> 1)
 
 
@@ -98,19 +98,25 @@ def bitrev(value, bits):
     return result
 
 
-def fft32(x, twiddles=TWIDDLES):
+def fft_stages(x, twiddles=TWIDDLES):
+    stages = []
     values = [(int(re), int(im)) for re, im in x]
     for t in range(1, 6):
         values = fft_stage(values, t, twiddles)
+        stages.append(values)
+    return stages
 
+
+def fft32(x, twiddles=TWIDDLES):
     # undo the bit-reversed order of the in-place transform
     bins = [None] * 32
-    for position, value in enumerate(values):
+    for position, value in enumerate(fft_stages(x, twiddles)[-1]):
         bins[bitrev(position, 5)] = value
     return bins
 
 
-# FFT output order
+# output order of the multipath delay-feedback pipeline ("Design of a
+# Multipath Delay Feedback (MDF) FFT processor for OFDM", section IV)
 
 def phi(u):
     return bitrev(u ^ (4 * (u // 8)), 4)
@@ -139,6 +145,10 @@ def code_bits(code_words):
 
 # register fields
 
+def group_count(lanes):
+    return HYPOTHESES // lanes
+
+
 SIGNED_REGISTERS = ("CARR_FREQ", "RATE_BASE", "RATE_STEP")
 
 
@@ -159,9 +169,8 @@ def configuration(regs, lanes):
     config["CODE_RATE"] &= 0xFFFFFF
 
     # refuse the start as the register port would
-    group_count = HYPOTHESES // lanes
     rates, first_group, groups, _ = pass_settings(config["PASSES"])
-    if not 1 <= rates <= 8 or groups == 0 or first_group + groups > group_count:
+    if not 1 <= rates <= 8 or groups == 0 or first_group + groups > group_count(lanes):
         raise ValueError("pass setting out of range: PASSES=0x%08X" % config["PASSES"])
     if config["CODE_CHIP"] > CODE_LENGTH - 1:
         raise ValueError("CODE_CHIP out of range: %d" % config["CODE_CHIP"])
@@ -198,10 +207,6 @@ def broadcast(samples, addresses):
 
 
 # code replica
-
-def group_count(lanes):
-    return HYPOTHESES // lanes
-
 
 def lane_hypothesis(k, g, lanes):
     return group_count(lanes) * (k - 1) + g
@@ -375,7 +380,7 @@ def run_update(samples, code_words, regs, lanes=12):
         k, f, p0 = search_slot(spectra, lanes)
         passes.append({
             "group": g, "rate": r, "slot": n % SLOTS, "ram": ram, "base": base,
-            "sums": sums, "input_words": inputs, "spectra": spectra,
+            "broadcast": broadcasts[r], "sums": sums, "input_words": inputs, "spectra": spectra,
             "output_words": outputs, "peak": (k, f, p0),
         })
 
