@@ -17,7 +17,7 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests
 # front-end filter width, in chips
 CHIP_EDGE = 0.5
 
-# rate hypothesis step, 2^-48 cycles per sample squared (0.5 cycle at the block ends)
+# rate hypothesis step, 2^-48 cycles per sample squared (a quarter cycle at the block ends)
 RATE_STEP = 1 << 23
 
 REGISTER_ORDER = ("CARR_FREQ", "CARR_PHASE", "RATE_BASE", "RATE_STEP",
