@@ -10,7 +10,7 @@ CODE_LENGTH = 4092
 SLOTS = 4
 
 
-# integer helpers
+# saturation and word widths
 
 def sat(lo, hi, x):
     return lo if x < lo else hi if x > hi else x
