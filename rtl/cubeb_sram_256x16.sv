@@ -1,0 +1,48 @@
+// Code SRAM wrapper
+
+module cubeb_sram_256x16 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        hold,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [15:0] wdata,
+  output logic [15:0] rdata
+);
+
+  logic        enable;
+  logic [15:0] dout;
+
+  assign enable = (read | write) & ~scan_mode;
+
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (16'hffff),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'b0),
+    .A_BIST_DIN  (16'b0),
+    .A_BIST_BM   (16'b0)
+  );
+
+  // Read register at the pins
+  // The macro output holds until its next read, so a read result kept back
+  // by hold is still there on the first free cycle.
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
