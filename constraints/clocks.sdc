@@ -1,0 +1,27 @@
+# Cubeb-TRK clocks
+
+# Core clock
+if {$mode eq "shift"} {
+    create_clock -name core_clk -period 40.0 [get_ports core_clk]
+    set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+} else {
+    create_clock -name core_clk -period 8.146 [get_ports core_clk]
+    set_clock_uncertainty -setup 0.245 [get_clocks core_clk]
+}
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Host clock
+if {$mode eq "shift"} {
+    create_clock -name host_clk -period 40.0 [get_ports host_clk]
+    set_clock_uncertainty -setup 1.2 [get_clocks host_clk]
+} else {
+    create_clock -name host_clk -period 20.0 [get_ports host_clk]
+    set_clock_uncertainty -setup 0.6 [get_clocks host_clk]
+}
+set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
