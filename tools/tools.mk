@@ -1,0 +1,25 @@
+# Cubeb-TRK tools
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route, in the stock flow and in own scripts
+PNR_TOOL := /usr/local/bin/laypnr
+PNR_CMD = $(PNR_TOOL) -exit -no_splash
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_CMD = $(EQUIV_TOOL) --config
+
+# Pictures, from DEF, since the viewer can't read the router's own database
+VIEW_TOOL := openroad
+VIEW_CMD = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
+
+# Tool versions, for the logs
+tool-versions:
+	@$(SYNTH_TOOL) --version | head -1
+	@echo exit | $(PNR_TOOL) -no_splash 2>&1 | head -1
+	@$(EQUIV_TOOL) --version | head -1
+	@$(VIEW_TOOL) -version
+.PHONY: tool-versions
