@@ -62,7 +62,7 @@ module cubeb_capture (
   logic [2:0]  byte_lane;
   logic        last_sample;
 
-  // Input registers at the pins
+  // Register the pins with no logic ahead
   always_ff @(posedge clk) begin
     data_q <= smp_data;
     epoch_q <= smp_epoch;
@@ -78,7 +78,7 @@ module cubeb_capture (
     end
   end
 
-  // Half status
+  // Show the half states
   assign half0_state = state_q[0];
   assign half1_state = state_q[1];
   assign complete_avail = (state_q[0] == COMPLETE) | (state_q[1] == COMPLETE);
@@ -167,7 +167,7 @@ module cubeb_capture (
     end
   end
 
-  // Half states
+  // Step the half states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q[0] <= EMPTY;
@@ -193,7 +193,7 @@ module cubeb_capture (
     end
   end
 
-  // Status pulses
+  // Raise the status pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_pulse <= 1'b0;

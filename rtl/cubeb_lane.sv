@@ -29,7 +29,7 @@ module cubeb_lane (
   logic [15:0] sum_re;
   logic [15:0] sum_im;
 
-  // Clock gates
+  // Gate the clocks
   cubeb_clock_gate u_acc_gate (
     .clk         (clk),
     .enable      (acc_enable),

@@ -33,13 +33,13 @@ module cubeb_lane_array #(
   logic        unload_enable;
   logic [31:0] chain [BUILT + 1];
 
-  // Sub-block edges
+  // Find the sub-block edges
   assign restart = bc_index[7:0] == 8'd0;
   assign sub_end = bc_valid & (bc_index[7:0] == 8'd255);
   assign acc_enable = ~stall & bc_valid;
   assign unload_enable = ~stall & (sub_end | unload_valid);
 
-  // Lanes, lane 0 nearest the output
+  // Chain the lanes, lane 0 at the output
   assign chain[BUILT] = 32'd0;
 
   for (genvar k = 0; k < BUILT; k++) begin : g_lane
@@ -60,7 +60,7 @@ module cubeb_lane_array #(
 
   assign unload_value = chain[0];
 
-  // Unload tags
+  // Tag the unload stream
   cubeb_clock_gate u_unload_gate (
     .clk         (clk),
     .enable      (unload_enable),

@@ -39,9 +39,10 @@ module cubeb_replay #(
   localparam int GROUPS = 48 / LANES;
   localparam logic [11:0] LAST_CHIP = 12'd4091;
 
-  // Launch steps after pass_start
-  // Both code words of a pass are in place six cycles after pass_start even
-  // when a word change of the running pass takes one read slot.
+  // Time the launch of a pass
+  // Its sample 0 enters the phase stage seven cycles after pass_start, when
+  // both of its code words are in place even if a word change of the running
+  // pass took a read slot first.
   localparam logic [2:0] WORD_STEP = 3'd4;
   localparam logic [2:0] SWAP_STEP = 3'd6;
 
@@ -109,7 +110,7 @@ module cubeb_replay #(
   logic [7:0]  window1_q;
   logic [2:0]  eighth1_q;
 
-  // Clock gates
+  // Gate the clocks
   cubeb_clock_gate u_run_gate (
     .clk         (clk),
     .enable      (~stall),
@@ -154,7 +155,7 @@ module cubeb_replay #(
     );
   end
 
-  // Start phase of the lowest built lane
+  // Find the start phase of the lowest built lane
   // The lowest lane lies GROUPS - group eighths of a chip before the code
   // phase, which wraps below chip 0 to chip 4091.
   assign lane_back = 3'(GROUPS) - group;
@@ -185,7 +186,7 @@ module cubeb_replay #(
     end
   end
 
-  // Code phase of the lowest lane
+  // Advance the code phase of the lowest lane
   assign last0 = index0_q == 13'd8191;
   assign frac_sum = {1'b0, frac0_q} + {1'b0, rate_q};
   assign chip_next = !frac_sum[24] ? chip0_q : (chip0_q == LAST_CHIP) ? 12'd0 : chip0_q + 12'd1;
@@ -258,7 +259,7 @@ module cubeb_replay #(
 
   assign code_rd_en = code_req_q & ~stall;
 
-  // Code word pairs
+  // Keep a pair of code words for each pass
   // Destination 2 s + 1 is the high word of set s, 2 s its low word. The low
   // word takes the high word when the phase moves on to the next word.
   always_comb begin
@@ -285,7 +286,7 @@ module cubeb_replay #(
     end
   end
 
-  // Eight-chip window
+  // Cut the eight-chip window
   // Word 255 holds only chips 4080 to 4091, after which the code restarts.
   assign low_word = set_q ? g_code_set[1].low_q : g_code_set[0].low_q;
   assign high_word = set_q ? g_code_set[1].high_q : g_code_set[0].high_q;
@@ -317,14 +318,14 @@ module cubeb_replay #(
 
   assign rd_en = rd_req_q & ~stall;
 
-  // Take each word as its first sample reaches the window stage
+  // Take each word as its first sample moves to the window stage
   assign word_load = valid0_q & (index0_q[2:0] == 3'd0);
 
   always_ff @(posedge word_clk) begin
     word_q <= rd_data;
   end
 
-  // Window stage
+  // Register the window stage
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1_q <= 1'b0;
@@ -341,7 +342,7 @@ module cubeb_replay #(
     eighth1_q <= frac0_q[23:21];
   end
 
-  // Output stage
+  // Pick each lane's chip and the sample
   always_ff @(posedge run_clk) begin
     smp_i <= word_q[8 * index1_q[2:0] + 4 +: 4];
     smp_q <= word_q[8 * index1_q[2:0] +: 4];

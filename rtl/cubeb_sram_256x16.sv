@@ -36,7 +36,7 @@ module cubeb_sram_256x16 (
     .A_BIST_BM   (16'b0)
   );
 
-  // Read register at the pins
+  // Register the read data at the pins
   // The macro output holds until its next read, so a read result kept back
   // by hold is still there on the first free cycle.
   always_ff @(posedge clk) begin

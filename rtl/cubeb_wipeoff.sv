@@ -69,7 +69,7 @@ module cubeb_wipeoff #(
   logic signed [12:0] mix_i;
   logic signed [12:0] mix_q;
 
-  // Quarter-wave table, floor(127 cos(2 pi j / 256) + 0.5) for j = 0 to 64
+  // Tabulate a quarter wave, floor(127 cos(2 pi j / 256) + 0.5) for j = 0 to 64
   function automatic logic [6:0] quarter(input logic [6:0] j);
     case (j)
       7'd0, 7'd1, 7'd2, 7'd3:  quarter = 7'd127;
@@ -133,7 +133,7 @@ module cubeb_wipeoff #(
     endcase
   endfunction
 
-  // Clock gates
+  // Gate the clocks
   cubeb_clock_gate u_run_gate (
     .clk         (clk),
     .enable      (~stall),
@@ -170,7 +170,7 @@ module cubeb_wipeoff #(
     next_slot_q <= pass_slot;
   end
 
-  // Carrier NCO
+  // Step the carrier NCO
   assign first = smp_valid & (smp_index == 13'd0);
   assign phase = first ? next_phase_q : phase_q;
   assign freq = first ? next_freq_q : freq_q;
