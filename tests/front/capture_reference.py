@@ -39,7 +39,7 @@ def run(cycles):
         states.append((visible[0], visible[1], int(available),
                        newest_complete if available else -1, armed))
 
-        # a start takes the newest complete half, and the end of an update frees its half
+        # take the newest complete half at a start, and free the half in use at the end
         _, _, _, _, take, release = cycles[c]
         taken = None
         if take and available:
@@ -50,7 +50,7 @@ def run(cycles):
                 if visible[half] == IN_USE:
                     changes[c + 1].append((half, EMPTY))
 
-        # the strobe of cycle t = c - RULE meets the block rules
+        # apply the block rules to the strobe of cycle t = c - RULE
         if c < RULE or not cycles[c - RULE][0]:
             continue
         t = c - RULE
@@ -65,9 +65,9 @@ def run(cycles):
             if not armed:
                 continue
 
-            # an empty half, half 0 first, or else the complete half that is
-            # not the newest; a half that has just taken its last sample is
-            # complete and the newest
+            # Take an empty half, half 0 first, or else the complete half that
+            # is not the newest. A half that has just taken its last sample
+            # counts as complete and the newest.
             rule_newest = finishing[-1][0] if finishing else newest_complete
             empty = [h for h in (0, 1) if h == freed or visible[h] == EMPTY]
             spare = [h for h in (0, 1)
@@ -97,7 +97,7 @@ def run(cycles):
             completed.append(block)
             block = None
 
-    # a complete or taken half holds its last complete block
+    # expect each complete or taken half to hold its last complete block
     holds = {}
     for entry in completed:
         holds[entry["half"]] = entry
@@ -140,7 +140,7 @@ def compare(expected, trace):
     checks = []
     names = ("half 0", "half 1", "complete", "newest", "armed")
 
-    # visible state, cycle by cycle
+    # compare the visible state cycle by cycle
     problem = None
     for c, (want, have) in enumerate(zip(expected["states"], trace["states"])):
         if want != have:
@@ -158,7 +158,7 @@ def compare(expected, trace):
         ", ".join("%s at %d" % (kind, c) for c, kind in sorted(expected["pulses"])) or "none")
     checks.append(("states", problem is None, problem or detail))
 
-    # every write, with its cycle
+    # compare every write with its cycle
     problem = None
     for want, have in zip(expected["writes"], trace["writes"]):
         if want != have:
@@ -170,7 +170,7 @@ def compare(expected, trace):
         problem = "%d writes expected, %d seen" % (len(expected["writes"]), len(trace["writes"]))
     checks.append(("writes", problem is None, problem or "%d words" % len(trace["writes"])))
 
-    # complete halves hold their blocks
+    # compare the complete halves with their blocks
     problem = None
     for half, words in sorted(expected["contents"].items()):
         stored = trace["memory"][2 * half] + trace["memory"][2 * half + 1]

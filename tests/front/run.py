@@ -45,7 +45,7 @@ BENCHES = {
 }
 
 
-# build and run
+# build the benches and run them
 
 def log(text):
     print(text, flush=True)
@@ -104,7 +104,7 @@ def write_hex(path, values, digits):
 
 
 def self_checks(output):
-    # lines "check NAME ok" or "check NAME FAIL detail" from a self-checking bench
+    # collect the lines "check NAME ok" or "check NAME FAIL detail" of a self-checking bench
     checks = []
     for line in output.splitlines():
         words = line.split()
@@ -115,7 +115,7 @@ def self_checks(output):
     return checks
 
 
-# wrappers, synchronisers and clock gate
+# test the wrappers, synchronisers and clock gate
 
 WRAPPER_CHECKS = ("sram64_read", "sram64_mask", "sram64_hold", "sram64_scan", "sram16_read",
                   "sram16_hold", "sram16_scan", "gate_enable", "gate_test", "sync_delay",
@@ -128,10 +128,10 @@ def test_wrappers(bad):
     return self_checks(output)
 
 
-# capture
+# test capture
 
 def capture_scenario(name, rng):
-    # cycles of (strobe, epoch, data, arm, take, release)
+    # build the cycles as (strobe, epoch, data, arm, take, release)
     cycles = []
 
     def idle(count, arm=1):
@@ -232,7 +232,7 @@ def test_capture(name, bad):
     return capture_reference.compare(expected, trace)
 
 
-# wipe-off
+# test wipe-off
 
 def pass_record(half=0, bank=0, slot=0, group=0, code_chip=0, code_frac=0, code_rate=0x800000,
                 carr_phase=0, carr_freq=0, rate_s=0, gap=0):
@@ -259,7 +259,7 @@ def test_wipeoff(name, bad):
     bad = int(bad)
     rng = random.Random(name)
     if name == "table":
-        # eight passes that step the table address by one a sample, so that
+        # step the table address by one a sample over eight passes, so that
         # every address meets every sample value once
         carriers = [{"carr_phase": rng.getrandbits(32), "carr_freq": 1 << 24, "rate_s": 0}
                     for _ in range(8)]
@@ -325,7 +325,7 @@ def test_wipeoff(name, bad):
         detail += ", %d of the 65536 address and sample pairs" % len(pairs)
     checks = [("broadcast", not mismatches, mismatches[0] if mismatches else detail)]
 
-    # the stream continues without a gap from pass to pass
+    # check that the stream goes on without a gap
     cycles = [record[0] for record in records]
     gaps = [n for n in range(1, len(cycles)) if cycles[n] != cycles[n - 1] + 1]
     checks.append(("gapless", not gaps and len(cycles) == len(expected),
@@ -333,7 +333,7 @@ def test_wipeoff(name, bad):
     return checks
 
 
-# replay, wipe-off and lanes
+# test replay, wipe-off and lanes together
 
 def random_code(rng):
     bits = [rng.getrandbits(1) for _ in range(model.CODE_LENGTH)] + [0] * 4
@@ -353,18 +353,40 @@ def front_passes(name, rng, lanes):
         return [dict(code, half=h, bank=h, slot=n, group=n % groups, gap=int(n == 2),
                      **random_carrier(rng)) for n, h in enumerate((0, 0, 1, 1))]
     if name == "code_edges":
-        # the lowest lane below chip 0, the code wrap, the fastest code rate
-        # and a start on the last chip of a word
+        # start the lowest lane below chip 0, wrap the code, run the fastest
+        # code rate and start on the last chip of a word
         settings = [(0, 0x000010, 0x800000), (4090, 0xFFFFFF, 0xFFFFFF), (15, 0xF00000, 0xFFFFFF),
                     (4079, 0x7FFFFF, 0x000001), (2047, 0, 0)]
         return [dict(code_chip=chip, code_frac=frac, code_rate=rate, half=n % 2, bank=0,
                      slot=n % 4, group=n % groups, **random_carrier(rng))
                 for n, (chip, frac, rate) in enumerate(settings)]
+    if name == "boundary_reads":
+        return [boundary_pass(rng, lanes, n) for n in range(4)]
     raise ValueError(name)
 
 
+def boundary_pass(rng, lanes, n):
+    # The lowest lane's phase changes words in the first or second cycle
+    # after the next pass_start, which delays that pass's code reads by one,
+    # and the pass starts on the last chip of a word, so that it needs both
+    # of its code words at once.
+    groups = model.group_count(lanes)
+    group = (n * 3) % groups
+    modulus = model.CODE_LENGTH << 24
+    while True:
+        rate = 0x800000 + rng.randint(-4096, 4096)
+        frac = rng.getrandbits(24)
+        chip = 16 * rng.randrange(255) + 15 - rng.randrange(2)
+        start = ((chip << 24) + frac - ((groups - group) << 21)) % modulus
+        words = [((start + i * rate) % modulus) >> 28 for i in range(8184, 8190)]
+        if (start >> 24) % 16 == 15 and words[3 + n % 2] != words[2 + n % 2]:
+            return dict(code_chip=chip, code_frac=frac, code_rate=rate, half=n % 2, bank=0,
+                        slot=n, group=group, **random_carrier(rng))
+
+
 FRONT_TESTS = (("one_pass", 12, 0), ("two_passes", 12, 0), ("stalls", 12, 100),
-               ("heavy_stalls", 12, 240), ("code_edges", 12, 40), ("one_pass", 8, 0),
+               ("heavy_stalls", 12, 240), ("code_edges", 12, 40), ("boundary_reads", 12, 0),
+               ("one_pass", 8, 0),
                ("two_passes", 8, 60), ("stalls", 8, 160))
 
 
@@ -408,7 +430,7 @@ def test_front(name, lanes, density, bad):
             elif words[0] == "X":
                 stalled_reads.append(line.strip())
 
-    # model values for every pass
+    # compute the model values for every pass
     expected_bc = []
     expected_unload = []
     for entry in passes:
@@ -429,7 +451,7 @@ def test_front(name, lanes, density, bad):
 
     checks = []
 
-    # broadcast samples and lane chips
+    # compare the broadcast samples and lane chips
     got_bc = [record[1:] for record in broadcasts]
     wrong = [n for n, (want, have) in enumerate(zip(expected_bc, got_bc)) if want != have]
     detail = "%d samples" % len(got_bc)
@@ -441,7 +463,7 @@ def test_front(name, lanes, density, bad):
         detail = "%d samples expected, %d seen" % (len(expected_bc), len(got_bc))
     checks.append(("broadcast", not wrong and len(got_bc) == len(expected_bc), detail))
 
-    # lane sums S(k, m) in unload order
+    # compare the sums S(k, m) in unload order
     got_unload = [record[1:] for record in unloads]
     wrong = [n for n, (want, have) in enumerate(zip(expected_unload, got_unload)) if want != have]
     detail = "%d sums" % len(got_unload)
@@ -453,7 +475,7 @@ def test_front(name, lanes, density, bad):
         detail = "%d sums expected, %d seen" % (len(expected_unload), len(got_unload))
     checks.append(("sums", not wrong and len(got_unload) == len(expected_unload), detail))
 
-    # latencies, in free cycles
+    # measure the latencies in free cycles
     problems = []
     firsts = [record[0] for record in broadcasts if record[1] == 0]
     for p, (start, first) in enumerate(zip(starts, firsts)):
@@ -478,7 +500,7 @@ def test_front(name, lanes, density, bad):
                    "sample 0 at pass_start + %d, unload at sub-block end + %d"
                    % (PASS_LATENCY, UNLOAD_LATENCY)))
 
-    # back-to-back passes make one stream
+    # join back-to-back passes into one stream
     gaps = []
     cycles = [record[0] for record in broadcasts]
     for n in range(1, len(cycles)):
@@ -488,7 +510,7 @@ def test_front(name, lanes, density, bad):
     checks.append(("gapless", not gaps and len(cycles) == len(expected_bc),
                    gaps[0] if gaps else "%d samples on consecutive free cycles" % len(cycles)))
 
-    # no SRAM read in a stalled cycle
+    # look for SRAM reads in stalled cycles
     checks.append(("stalled_reads", not stalled_reads,
                    stalled_reads[0] if stalled_reads else "none"))
     return checks
@@ -498,7 +520,7 @@ PASS_LATENCY = 11
 UNLOAD_LATENCY = 1
 
 
-# test list
+# list the tests
 
 def test_list():
     tests = [("wrappers", lambda bad: test_wrappers(bad),
@@ -538,7 +560,7 @@ def main():
             passed += ok
             failed += not ok
 
-        # each check must fail once its input is corrupted
+        # rerun on a corrupted input, where each check must fail
         if not arguments.no_bad:
             try:
                 bad_checks = test(True)

@@ -7,7 +7,7 @@ module tb_capture;
 
   localparam int MAX_CYCLES = 1 << 17;
 
-  // Stimulus bits: [12] release, [11] take, [10] arm, [9] epoch, [8] strobe, [7:0] data
+  // Read the stimulus: [12] release, [11] take, [10] arm, [9] epoch, [8] strobe, [7:0] data
   logic [15:0] stimulus [MAX_CYCLES];
 
   logic clk = 1'b0;
@@ -59,7 +59,7 @@ module tb_capture;
     .wr_data        (wr_data)
   );
 
-  // Sample RAMs, read back at the end
+  // Write the sample RAMs, read them back at the end
   logic        readback = 1'b0;
   logic [1:0]  read_ram;
   logic [8:0]  read_addr;

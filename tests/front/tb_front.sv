@@ -9,7 +9,7 @@ module tb_front #(
 
   localparam int MAX_PASSES = 64;
 
-  // Pass record fields, one 256-bit line each
+  // Read the pass records, one 256-bit line each
   // [255:220] rate_s, [219:188] carr_freq, [187:156] carr_phase,
   // [155:132] code_rate, [131:108] code_frac, [107:96] code_chip,
   // [95:93] group, [92:91] slot, [90] bank, [89] half, [88] gap before the pass
@@ -28,7 +28,7 @@ module tb_front #(
   int    seed;
   int    trace;
 
-  // Memories as the top connects them
+  // Connect the memories as the top does
   logic        load_phase = 1'b1;
   logic        load_write = 1'b0;
   logic [1:0]  load_ram;
@@ -89,7 +89,7 @@ module tb_front #(
   assign rd_data = sample_rdata[rd_select_q];
   assign code_rd_data = code_rdata[bank_q];
 
-  // Stall generator as in the specification
+  // Generate stalls as the sequencer does
   // With +bad=1 the units miss one in three of the stalls that the bench counts.
   logic [15:0] lfsr_q;
   logic        generated;
@@ -115,13 +115,13 @@ module tb_front #(
 
   assign stall = generated & ~(bad != 0 && dropped == 0);
 
-  // Pass sequencer
+  // Start the passes
   logic         pass_start = 1'b0;
   logic [255:0] current;
   int           free_count = 0;
   longint       free_cycle = 0;
 
-  // DUT chain
+  // Chain replay, wipe-off and lanes
   logic             smp_valid;
   logic [3:0]       smp_i;
   logic [3:0]       smp_q;

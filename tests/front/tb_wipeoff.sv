@@ -8,7 +8,7 @@ module tb_wipeoff;
   localparam int LANES = 12;
   localparam int MAX_PASSES = 8;
 
-  // Sample source, as timed by replay: sample 0 leaves nine free cycles after pass_start
+  // Time the samples as replay does, sample 0 nine free cycles after pass_start
   localparam int SOURCE_DELAY = 9;
 
   logic [255:0] pass_table [MAX_PASSES];
@@ -26,7 +26,7 @@ module tb_wipeoff;
   int    bad;
   int    out;
 
-  // Stall generator as in the specification
+  // Generate stalls as the sequencer does
   logic [15:0] lfsr_q;
   logic        stall;
   logic        running = 1'b0;
@@ -41,7 +41,7 @@ module tb_wipeoff;
     end
   end
 
-  // Sample source
+  // Feed the sample stream
   logic             pass_start = 1'b0;
   logic [255:0]     current;
   int               countdown = 0;

@@ -13,7 +13,7 @@ module tb_wrappers;
   // changed, or an enable, reset or mode input held at its idle value.
   int bad;
 
-  // Wide SRAM
+  // Connect the sample SRAM
   logic        big_scan = 1'b0;
   logic        big_hold = 1'b0;
   logic        big_read = 1'b0;
@@ -35,7 +35,7 @@ module tb_wrappers;
     .rdata     (big_rdata)
   );
 
-  // Code SRAM
+  // Connect the code SRAM
   logic        small_scan = 1'b0;
   logic        small_hold = 1'b0;
   logic        small_read = 1'b0;
@@ -55,7 +55,7 @@ module tb_wrappers;
     .rdata     (small_rdata)
   );
 
-  // Clock gate with a counter behind it
+  // Count the edges behind the clock gate
   logic gate_enable = 1'b0;
   logic gate_test = 1'b0;
   logic gclk;
@@ -73,7 +73,7 @@ module tb_wrappers;
     gated_count <= gated_count + 1;
   end
 
-  // Synchronisers
+  // Connect the synchronisers
   logic sync_rst_n = 1'b1;
   logic sync_d = 1'b0;
   logic sync_q;
@@ -95,7 +95,7 @@ module tb_wrappers;
     .rst_n_out (reset_out)
   );
 
-  // Report
+  // Report a check
   task automatic report(input string name, input logic ok, input string detail);
     if (ok) begin
       $display("check %s ok %s", name, detail);
@@ -108,7 +108,7 @@ module tb_wrappers;
     return (bad != 0) ? value ^ 64'h0100_0000_0000_0000 : value;
   endfunction
 
-  // Wide SRAM port steps, each one cycle
+  // Drive one SRAM access a cycle
   task automatic big_idle();
     big_read = 1'b0;
     big_write = 1'b0;
@@ -160,7 +160,7 @@ module tb_wrappers;
     if (!$value$plusargs("bad=%d", bad)) bad = 0;
     repeat (2) @(negedge clk);
 
-    // Read result two cycles after the read, untouched by a write
+    // Read two cycles after the read, untouched by a write
     big_store(9'd5, flip(word_a), '1);
     big_store(9'd6, word_b, '1);
     big_fetch(9'd6);
@@ -174,7 +174,7 @@ module tb_wrappers;
     report("sram64_read", seen[0] == word_b && seen[1] == word_a && seen[2] == word_a,
            $sformatf("rdata %h then %h, %h", seen[0], seen[1], seen[2]));
 
-    // Bit mask
+    // Write through the bit mask
     big_store(9'd8, word_a, '1);
     big_store(9'd8, flip(word_b), mask);
     big_fetch(9'd8);
@@ -182,7 +182,7 @@ module tb_wrappers;
     report("sram64_mask", big_rdata == ((word_a & ~mask) | (word_b & mask)),
            $sformatf("word %h", big_rdata));
 
-    // A read result waits through hold cycles
+    // Hold a read result through stalled cycles
     big_fetch(9'd6);
     big_idle();
     big_fetch(9'd5);
@@ -197,7 +197,7 @@ module tb_wrappers;
     report("sram64_hold", seen[0] == word_b && seen[1] == word_b && seen[2] == word_a,
            $sformatf("rdata %h, %h, then %h", seen[0], seen[1], seen[2]));
 
-    // Scan mode keeps the macro idle
+    // Keep the macro idle in scan mode
     big_scan = (bad == 0);
     big_store(9'd5, word_b, '1);
     big_fetch(9'd6);
@@ -209,7 +209,7 @@ module tb_wrappers;
     report("sram64_scan", seen[0] == word_a && big_rdata == word_a,
            $sformatf("rdata %h, word 5 %h", seen[0], big_rdata));
 
-    // Code SRAM read and hold
+    // Read and hold the code SRAM
     small_store(8'd3, (bad != 0) ? 16'hA55B : 16'hA55A);
     small_store(8'd4, 16'h3CC3);
     small_fetch(8'd4);
@@ -267,7 +267,7 @@ module tb_wrappers;
     @(negedge clk);
     report("gate_test", gated_count == 10, $sformatf("%0d edges in 10 cycles", gated_count));
 
-    // Synchroniser delay and reset
+    // Delay and reset the synchroniser
     sync_d = 1'b0;
     repeat (3) @(negedge clk);
     sync_d = 1'b1;
@@ -285,7 +285,7 @@ module tb_wrappers;
     sync_rst_n = 1'b1;
     report("sync_reset", seen[0] == 0, $sformatf("q %0d in reset", seen[0]));
 
-    // Reset synchroniser: asserted at once, released after two edges
+    // Assert the reset at once and release it after two edges
     reset_in = 1'b1;
     repeat (3) @(negedge clk);
     reset_in = (bad != 0);
