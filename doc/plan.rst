@@ -134,7 +134,9 @@ The 8-bit table holds ``COS(a) = floor(127 cos(2 pi a / 256) + 0.5)`` and
     wI = sat(-64, 63, (x + 16) >> 5)
     wQ = sat(-64, 63, (y + 16) >> 5)
 
-(wI, wQ) is the broadcast sample, 7 bits each, rounded half up.
+(wI, wQ) is the broadcast sample, 7 bits each, rounded half up. Since
+``|x|`` and ``|y|`` never exceed 8 x 127 x 1.42 = 1,437, the clamp never acts
+and the hardware leaves it out.
 
 Code replica
 ~~~~~~~~~~~~
@@ -304,15 +306,16 @@ at every stall density; only the update's length changes.
 Capture and start
 -----------------
 
-Each half is empty, filling, complete or in use, and of two complete halves one
-is the newest. While ``CAPTURE.ARM`` is 1, a strobe with ``smp_epoch`` starts a
+Each half is empty, filling, complete or in use. The complete half that was
+completed last is the newest, also when it is the only complete one. While ``CAPTURE.ARM`` is 1, a strobe with ``smp_epoch`` starts a
 block in an empty half (half 0 first) or else in the complete half that is not
 the newest. With no such half the block is skipped until the next epoch and the
 sticky status bit ``OVERRUN`` is set. The sample that carries the epoch is
 sample 0. After 8,192 strobes the half is complete and becomes the newest. An
 epoch before that discards the block, sets ``SHORT_BLOCK`` and, with the half
 now empty, starts a new block by the rule above. Clearing ``ARM`` stops new
-blocks only; a block already filling completes.
+blocks only, so a block already filling completes, but an epoch that arrives
+while it fills and ``ARM`` is 0 discards it (``SHORT_BLOCK``) and starts none.
 
 A start takes the newest complete half and marks it in use until the update is
 done; the half is then empty. A start with no complete half, with an update
