@@ -1,0 +1,118 @@
+# Cubeb-TRK build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+PROJECT := $(CURDIR)
+FLOW_DIR := $(PROJECT)/build/flow
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/base
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/base
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+LANES ?= 12
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+MODES := func shift capture
+
+# Flow jobs run on 8 pinned cores
+CPUS ?= 0-7
+THREADS := 8
+PINNED := taskset -c $(CPUS)
+
+ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_TOOL) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+export PROJECT_DIR := $(PROJECT)
+export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
+
+.PHONY: all synth floorplan place step timing congestion picture ci-flow ci-checks \
+  floorplan-check eqcheck early ci
+
+all: place timing
+
+# Synthesis, then the flow's own database
+synth:
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@echo "Synthesizing cubeb_trk with LANES=$(LANES)"
+	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) NUM_CORES=$(THREADS) \
+	  DESIGN_NAME=cubeb_trk SYNTH_SDC=constraints/flow.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(PINNED) $(SYNTH_CMD) 2>&1 | tee $(LOGS)/1_2_synth.log
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan: pins, scan flops, macros, power grid
+floorplan:
+	$(ORFS) do-floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/2_1_floorplan.def $(RESULTS)/2_floorplan.def
+
+# Placement through detailed placement
+place:
+	$(ORFS) do-place
+	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_4_place_resized.def \
+	  $(RESULTS)/3_place.def
+
+# Redo one step of the flow, such as STEP=3_4_place_resized
+step:
+	$(ORFS) do-$(STEP)
+	$(MAKE) --no-print-directory $(RESULTS)/$(STEP).def
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*.def.log 2>&1
+
+# Slack of each mode at the slow corner, from the placed design
+TIMING_ODB ?= $(RESULTS)/3_place.odb
+timing:
+	@for mode in $(MODES); do \
+	  echo "Timing $$mode on $(notdir $(TIMING_ODB))"; \
+	  TIMING_ODB=$(TIMING_ODB) MODE=$$mode $(PINNED) $(PNR_CMD) flow/mode_timing.tcl \
+	    > $(REPORTS)/timing_$$mode.rpt 2>&1 || exit 1; \
+	  grep '^MODE' $(REPORTS)/timing_$$mode.rpt || exit 1; \
+	done
+
+# Global routing overflow of the placed design
+congestion:
+	CONGESTION_ODB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(REPORTS)/congestion.rpt \
+	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  $(PINNED) $(PNR_CMD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
+
+# Picture of the placed design
+picture: $(RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_FILE=runs/placed.png $(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Floorplan targets, on the placed design by default
+CHECK_DEF ?= $(RESULTS)/3_place.def
+floorplan-check:
+	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
+
+# Layout through global placement, for CI
+ci-flow: synth floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory ci-checks
+
+ci-checks:
+	@for sdc in flow $(MODES); do \
+	  echo "Checking the floorplan with constraints/$$sdc.sdc"; \
+	  CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_SDC=constraints/$$sdc.sdc \
+	    $(PNR_CMD) scripts/flow_check.tcl > $(REPORTS)/check_$$sdc.rpt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$sdc.rpt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Equivalence of the flow's last netlist with the RTL
+include tools/eqcheck.mk
+
+# Constraints and taps before routing
+EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
+early:
+	signoff run signoff/cubeb_trk.toml --early $(EARLY_DEF) --out build/signoff/early
+
+ci: ci-flow eqcheck early

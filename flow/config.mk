@@ -1,0 +1,49 @@
+# Cubeb-TRK layout settings
+
+# Design
+export DESIGN_NAME = cubeb_trk
+export DESIGN_NICKNAME = cubeb_trk
+export PLATFORM = ihp-sg13g2
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cubeb_trk.sv
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/cubeb_trk.v
+
+# Memories
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+# Corners, memories in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+
+# Floorplan: core 1,995 x 1,425 um (1.4:1), 10 um to the die edge
+export DIE_AREA = 0 0 2015.52 1447.74
+export CORE_AREA = 10.08 11.34 2005.44 1436.42
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Routing layers, for the placer's congestion estimate as well
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# Global placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair and detailed placement
+export TNS_END_PERCENT = 100
