@@ -23,9 +23,9 @@ set_false_path -hold -from $forward -to $request_sync
 # Held address, write flag and data, host to core
 set held [get_cells {u_regport.hold_write* u_regport.hold_addr* u_regport.hold_wdata*}]
 # Bound the held request, which the core reads only after the synchronised request
-set_max_delay $crossing_delay -ignore_clock_latency -from $held
+set_max_delay $crossing_delay -ignore_clock_latency -from $held -to [get_clocks core_clk]
 # The held request stays unchanged while the core samples it
-set_false_path -hold -from $held
+set_false_path -hold -from $held -to [get_clocks core_clk]
 
 # Acknowledge, core to host
 set acknowledge [get_cells {u_regport.core_ack*}]
@@ -46,6 +46,6 @@ set_false_path -hold -from $ready -to $ready_sync
 # Answer, core to host
 set answer [get_cells {u_regport.answer_err* u_regport.answer_rdata*}]
 # Bound the answer, which the host reads only after the synchronised acknowledge
-set_max_delay $crossing_delay -ignore_clock_latency -from $answer
+set_max_delay $crossing_delay -ignore_clock_latency -from $answer -to [get_clocks host_clk]
 # The answer stays unchanged while the host samples it
-set_false_path -hold -from $answer
+set_false_path -hold -from $answer -to [get_clocks host_clk]
