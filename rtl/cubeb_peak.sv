@@ -90,8 +90,12 @@ module cubeb_peak (
 
   logic signed [11:0] power_re;
   logic signed [11:0] power_im;
-  logic [22:0] square_re;
-  logic [22:0] square_im;
+  logic [22:0] product_re;
+  logic [22:0] product_im;
+  logic [20:0] square_re;
+  logic [20:0] square_im;
+  logic        odd_re;
+  logic        odd_im;
   logic        square_search;
   logic        square_first;
   logic [3:0]  square_lane;
@@ -147,13 +151,20 @@ module cubeb_peak (
     end
   end
 
+  // Keep each square without its two low bits: bit 1 of a square is always
+  // 0 and bit 0 equals bit 0 of the root, so the sum needs only those roots.
+  assign product_re = power_re * power_re;
+  assign product_im = power_im * power_im;
+
   always_ff @(posedge search_clk) begin
-    square_re   <= power_re * power_re;
-    square_im   <= power_im * power_im;
+    square_re   <= product_re[22:2];
+    square_im   <= product_im[22:2];
+    odd_re      <= power_re[0];
+    odd_im      <= power_im[0];
     square_lane <= search_lane;
     square_bin  <= {search_pos[0], search_pos[1], search_pos[2], search_pos[3] ^ search_pos[4], search_pos[4]};
     square_item <= data_item;
-    power       <= square_re + square_im;
+    power       <= {22'(square_re + square_im), odd_re & odd_im, odd_re ^ odd_im};
     power_lane  <= square_lane;
     power_bin   <= square_bin;
     power_item  <= square_item;
@@ -246,7 +257,7 @@ module cubeb_peak (
   end
 
   assign item_word   = {item_bin[0], item_bin[1] ^ item_bin[0], item_bin[2], item_bin[3]};
-  assign item_wanted = items[item];
+  assign item_wanted = |(items & (6'd1 << item));
   assign cross_read  = (state == READ) & item_wanted;
   assign cross_sram  = item_slot[0];
   assign cross_addr  = {item_slot[1], item_lane, item_word};
