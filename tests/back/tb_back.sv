@@ -132,7 +132,14 @@ module tb_back;
   logic        edge_low;
   logic        edge_high;
 
+  longint      wall = 0;
+
   always #4 clk = ~clk;
+
+  // count every cycle
+  always @(posedge clk) begin
+    wall <= wall + 1;
+  end
 
   cubeb_sequencer u_sequencer (
     .clk               (clk),
@@ -489,11 +496,6 @@ module tb_back;
   int     timeout;
   longint start_cycle;
   longint done_cycle;
-  longint wall = 0;
-
-  always @(posedge clk) begin
-    wall <= wall + 1;
-  end
 
   initial begin
     logic [31:0] value;
