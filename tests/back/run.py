@@ -32,38 +32,79 @@ JITTER = 200
 JITTER_SEEDS = range(20)
 JITTER_CASES = ("rising", "rotation")
 
-# RTL faults that the cases must catch: file, text, replacement, cases, density, options
+# RTL faults that the cases must catch: title, file, text, replacement, cases, stall density,
+# further plusargs (each run once), and the check that must report the fault
 MUTANTS = [
     ("search keeps the last of equal bins", "cubeb_peak",
      "(power_first | (power > max_power))", "(power_first | (power >= max_power))",
-     ["tie"], 0),
+     ["tie"], 0, [], "RESULT_PEAK"),
     ("later equal candidate replaces", "cubeb_peak",
      "assign winner = ~peak_set | (max_power > peak_power);",
-     "assign winner = ~peak_set | (max_power >= peak_power);", ["tie", "full"], 0),
+     "assign winner = ~peak_set | (max_power >= peak_power);", ["tie", "full"], 0, [],
+     "RESULT_PEAK"),
     ("rate + neighbour never read", "cubeb_peak",
      "items         <= {rate_plus_due, 5'b00000};", "items         <= 6'b000000;",
-     ["tie", "rotation", "full"], 0),
+     ["tie", "rotation", "full"], 0, [], "RESULT_RATE"),
     ("rate - read from the slot searched", "cubeb_peak",
      "ITEM_RATE_MINUS:    item_slot = fft_slot - 2'd1;",
-     "ITEM_RATE_MINUS:    item_slot = fft_slot;", ["rotation", "rate", "full"], 0),
+     "ITEM_RATE_MINUS:    item_slot = fft_slot;", ["rotation", "rate", "full"], 0, [],
+     "RESULT_RATE"),
     ("edge rule ignored", "cubeb_interp",
      "assign below        = delay_minus > peak_power;", "assign below        = 1'b0;",
-     ["guard_low", "edge_low"], 0),
+     ["guard_low", "edge_low"], 0, [], "edge bits"),
     ("missing rate neighbours used", "cubeb_interp",
      "assign rate_missing = (peak_rate == 3'd0) | (peak_rate == rate_last);",
-     "assign rate_missing = 1'b0;", ["single_rate", "guard_low", "short"], 0),
+     "assign rate_missing = 1'b0;", ["single_rate", "guard_low", "short"], 0, [],
+     "RESULT_RATE"),
     ("SRAM read in a stalled cycle", "cubeb_surface",
      "ram_read[x]  = ~stall_surface & ~store_hit[x] &", "ram_read[x]  = ~store_hit[x] &",
-     ["rotation"], 60),
+     ["rotation"], 60, [], "no access in a stall"),
     ("pending read not held", "cubeb_surface",
-     "assign surf0_hold  = stall_surface;", "assign surf0_hold  = 1'b0;", ["rotation"], 60),
+     "assign surf0_hold  = stall_surface;", "assign surf0_hold  = 1'b0;", ["rotation"], 60, [],
+     None),
     ("cross read ignores the unload", "cubeb_surface",
      "assign cross_grant = cross_read & ~store_hit[cross_sram];",
      "assign cross_grant = cross_read;", ["rising"], 0,
-     ["+jitter=%d" % JITTER, "+jitter_seed=3", "+jitter_seed=7", "+jitter_seed=19"]),
+     ["+jitter=%d +jitter_seed=%d" % (JITTER, seed) for seed in (3, 7, 19)], "RESULT_RATE"),
+    ("read beside an unload write", "cubeb_surface",
+     "ram_read[x]  = ~stall_surface & ~store_hit[x] &", "ram_read[x]  = ~stall_surface &",
+     ["rising"], 0, ["+jitter=%d +jitter_seed=%d" % (JITTER, seed) for seed in (3, 7, 19)],
+     "read or write"),
+    ("transform before the slot is complete", "cubeb_surface",
+     "(store_lane == 4'(LANES + 1)) & (&store_sub)", "(store_lane == 4'd0) & (&store_sub)",
+     ["short"], 0, [], "FFT access"),
+    ("schedule for another FFT latency", "cubeb_surface",
+     "localparam int FFT_LATENCY  = 39;", "localparam int FFT_LATENCY  = 41;", ["short"], 0, [],
+     "FFT latency"),
     ("stall request kept at done", "cubeb_sequencer",
      "assign stall_request = running & ~finish &", "assign stall_request = running &",
-     ["rotation", "tie", "short"], 200),
+     ["rotation", "tie", "short"], 200, [], "done pulse"),
+    ("pass one cycle early", "cubeb_sequencer",
+     "(running & ~final_pass & (&cycle_count))",
+     "(running & ~final_pass & (cycle_count == 13'd8190))", ["short"], 0, [], "pass spacing"),
+    ("slot steps by two", "cubeb_sequencer",
+     "pass_slot  <= pass_slot + 2'd1;", "pass_slot  <= pass_slot + 2'd2;", ["short"], 0, [],
+     "pass slot"),
+    ("half not copied", "cubeb_sequencer",
+     "half          <= active_half;", "half          <= 1'b0;", ["short"], 0, ["+half=1"],
+     "pass settings"),
+    ("no last pass", "cubeb_sequencer",
+     "final_pass <= (rate_index == rate_last) & (group == group_last);",
+     "final_pass <= 1'b0;", ["short"], 0, [], "pass total"),
+    ("search copy registered apart", "cubeb_sequencer",
+     "stall_search  <= stall_request;", "stall_search  <= stall_request & stall_pass;",
+     ["short"], 60, [], "stall copies"),
+    ("LFSR with another mask", "cubeb_sequencer",
+     "localparam logic [15:0] LFSR_MASK = 16'hB400;",
+     "localparam logic [15:0] LFSR_MASK = 16'hD008;", ["short"], 60, [], "stall sequence"),
+    ("no update after start", "cubeb_sequencer",
+     "running <= start | (running & ~posted);", "running <= running & ~posted;", ["short"], 0,
+     [], "running"),
+    ("results never posted", "cubeb_sequencer",
+     "done    <= running & posted;", "done    <= 1'b0;", ["short"], 0, [], "done"),
+    ("done held", "cubeb_sequencer",
+     "done    <= running & posted;", "done    <= (running & posted) | done;", ["short"], 0, [],
+     "done cycles"),
 ]
 
 # corrupted expectations, each of which must fail its own check
@@ -114,8 +155,9 @@ def build(name, lanes, rtl_folder=None):
 
 
 def simulate(binary, case_path, density, seed, half=0, options=()):
-    command = [binary, "+case=" + case_path, "+density=%d" % density, "+seed=%d" % seed,
-               "+half=%d" % half] + list(options)
+    # plusargs given first win over the defaults after them
+    command = [binary, "+case=" + case_path] + list(options)
+    command += ["+density=%d" % density, "+seed=%d" % seed, "+half=%d" % half]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
@@ -227,13 +269,17 @@ def run_corruptions(binary):
         caught = not ok and any(line.startswith("FAIL %s:" % name) for line in failures)
         record(caught, "corrupted %s is reported" % name)
 
+    # a case for the other lane count is refused
+    ok, failures, _ = simulate(binary, os.path.join(CASES, "short_l8.hex"), 0, 1)
+    caught = not ok and any(line.startswith("FAIL case:") for line in failures)
+    record(caught, "a case for 8 lanes is refused by the 12-lane build")
+
 
 def run_mutants(cases):
     log("RTL faults, each caught by at least one case")
     lanes_of = {name: lanes for name, lanes, _ in cases}
     for index, mutant in enumerate(MUTANTS):
-        title, module, text, replacement, names, density = mutant[:6]
-        options = mutant[6] if len(mutant) > 6 else []
+        title, module, text, replacement, names, density, runs, expected = mutant
         folder = os.path.join(BUILD, "mutant%d" % index, "rtl")
         os.makedirs(folder, exist_ok=True)
         for own in OWN:
@@ -253,16 +299,16 @@ def run_mutants(cases):
         for name in names:
             if lanes_of.get(name) != 12:
                 continue
-            runs = [[]]
-            if options:
-                runs = [[options[0], seed] for seed in options[1:]]
-            for extra in runs:
+            for extra in runs or [""]:
                 ok, failures, _ = simulate(binary, os.path.join(CASES, name + ".hex"), density,
-                                           4660, 0, extra)
-                if not ok:
-                    caught.append("%s %s(%s)" % (name, " ".join(extra) + " " if extra else "",
-                                                 failures[0] if failures else "failed"))
-        record(bool(caught), "fault '%s' caught by %s" % (title, "; ".join(caught) or "no case"))
+                                           4660, 0, extra.split())
+                wanted = [line for line in failures
+                          if expected is None or line.startswith("FAIL %s:" % expected)]
+                if not ok and wanted:
+                    caught.append("%s %s(%s)" % (name, extra + " " if extra else "",
+                                                 wanted[0]))
+        record(bool(caught), "fault '%s' caught by %s" % (title, "; ".join(caught[:2]) or
+                                                        "no case"))
 
 
 def main():
