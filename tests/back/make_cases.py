@@ -11,8 +11,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-import cubeb_model as model  # noqa: E402
-import gen_cases  # noqa: E402
+import cubeb_model as model
+import gen_cases
 
 PASS_TABLE = 16
 SUMS = PASS_TABLE + 4 * 32
