@@ -293,7 +293,7 @@ module cubeb_registers #(
       group_first   <= '0;
       group_count   <= '0;
       code_bank     <= 1'b0;
-    end else if (creq && creq_write && state == IDLE) begin
+    end else if (creq && creq_write) begin
       case (creq_addr)
         ADDR_CAPTURE:
           arm <= creq_wdata[0];
@@ -331,11 +331,11 @@ module cubeb_registers #(
       status_edge_high <= 1'b0;
     end else begin
       status_done    <= done ||
-                        (status_done && !(status_clear && creq_wdata[1] && state == IDLE));
+                        (status_done && !(status_clear && creq_wdata[1]));
       status_overrun <= overrun_pulse ||
-                        (status_overrun && !(status_clear && creq_wdata[2] && state == IDLE));
+                        (status_overrun && !(status_clear && creq_wdata[2]));
       status_short   <= short_pulse ||
-                        (status_short && !(status_clear && creq_wdata[3] && state == IDLE));
+                        (status_short && !(status_clear && creq_wdata[3]));
 
       if (done) begin
         status_edge_low  <= edge_low;
