@@ -9,7 +9,7 @@ module tb_port;
   localparam time HOST_HALF      = 10000;
   localparam time HOST_SKEW      = 2000;
   localparam int  HOST_TIMEOUT   = 200;
-  localparam int  CACK_LIMIT     = 8;
+  localparam int  CACK_LIMIT     = 10;
   localparam time CORE_SETTLE    = 250000;
 
   // Clocks at their real periods and a random phase
@@ -263,7 +263,7 @@ module tb_port;
       host_surf_ack <= 1'b0;
       if (host_surf_read) begin
         surf_busy <= 1'b1;
-        surf_wait <= $urandom_range(3, 0);
+        surf_wait <= $urandom_range(6, 0);
         surf_addr <= host_surf_addr;
       end else if (surf_busy) begin
         if (surf_wait == 0) begin
@@ -792,6 +792,9 @@ module tb_port;
       try_start(r, starts);
       report(bad_name[i], r.outcome == ERR && starts == 0,
              $sformatf("%s starts %0d", r.outcome.name(), starts));
+      // End a wrongly started update so that the next case sees an idle engine
+      if (starts != 0)
+        finish_update(1'b0, 1'b0);
     end
 
     // Raise edge bits from a previous update
@@ -1135,6 +1138,89 @@ module tb_port;
     report("host_reset_sweep_consistent", errors == "", errors);
   endtask
 
+  // Host reset just after the core takes a slow read, then a request at once
+  // Any answer still in flight must be waited out and never complete the
+  // following request.
+  task automatic test_host_reset_late_ack(input int rounds);
+    string errors = "";
+    int    first_request = requests.size();
+    int    first_entry = core_log.size();
+    for (int round = 0; round < rounds; round++) begin
+      fork
+        access(1'b0, 16'h2000 | 16'($urandom_range(2047, 0)), next_tag(), r);
+        begin
+          wait (creq);
+          #($urandom_range(6 * CORE_HALF, 0));
+          host_reset_pulse($urandom_range(2000, 100));
+        end
+      join
+      @(posedge host_clk);
+      #(HOST_SKEW);
+      read_reg(16'h0000, r);
+      if (r.outcome != OK || r.rdata != 32'hCB7B_0000 + 256 * LANES + 1)
+        errors = {errors, $sformatf(" [round %0d %s %h]", round, r.outcome.name(), r.rdata)};
+      settle();
+    end
+    report("host_reset_late_ack", errors == "", errors);
+    errors = consistency_errors(first_request, first_entry);
+    report("host_reset_late_ack_consistent", errors == "", errors);
+  endtask
+
+  // Short core reset while the host may still hold a stale ready level
+  // The reset comes up to five host cycles before the port accepts the
+  // request, so some rounds forward it on the old ready level. Those that reach
+  // the core late are the hazard that the core's open delay covers.
+  task automatic test_core_reset_stale_ready(input int rounds);
+    string errors = "";
+    int    first_request = requests.size();
+    int    first_entry = core_log.size();
+    int    forwarded = 0;
+    for (int round = 0; round < rounds; round++) begin
+      logic [7:0] word = $urandom();
+      bit         stale = 1'b0;
+      write_reg(16'h1000 | 16'(word), code_data(16'h0), r);
+      fork
+        begin
+          repeat (3) @(posedge host_clk);
+          #(HOST_SKEW);
+          write_reg(16'h1000 | 16'(word), code_data(16'h8000 | 16'(round)), r);
+        end
+        begin
+          // Aim every other round at the last two host cycles before the accept
+          if (round % 2 == 0)
+            #($urandom_range(10 * HOST_HALF, 0));
+          else
+            #($urandom_range(6 * HOST_HALF - HOST_SKEW, 4 * HOST_HALF - HOST_SKEW));
+          core_reset_pulse($urandom_range(1000, 50));
+        end
+        begin
+          repeat (8) begin
+            logic ready_before;
+            logic forward_before;
+            @(posedge host_clk);
+            ready_before   = u_port.core_ready;
+            forward_before = u_port.forward_q;
+            #1;
+            if (u_port.forward_q && !forward_before && !ready_before)
+              stale = 1'b1;
+          end
+        end
+      join
+      if (stale)
+        forwarded++;
+      if (r.outcome == ERR && code_memory[0][word] != 16'h0)
+        errors = {errors, $sformatf(" [round %0d refused but written]", round)};
+      if (r.outcome == OK && code_memory[0][word] != (16'h8000 | 16'(round)))
+        errors = {errors, $sformatf(" [round %0d answered but not written]", round)};
+      settle();
+    end
+    $display("INFO requests forwarded on a stale ready level: %0d of %0d", forwarded, rounds);
+    report("core_reset_stale_ready", errors == "" && forwarded > 0,
+           $sformatf("%s stale %0d", errors, forwarded));
+    errors = consistency_errors(first_request, first_entry);
+    report("core_reset_stale_ready_consistent", errors == "", errors);
+  endtask
+
   // Run the tests
 
   int rounds = 40;
@@ -1165,6 +1251,8 @@ module tb_port;
     test_first_cycle_after_core_reset(rounds);
     test_core_reset_sweep(rounds);
     test_host_reset_sweep(rounds);
+    test_host_reset_late_ack(rounds * 2);
+    test_core_reset_stale_ready(rounds * 10);
     test_random_resets(rounds * 10);
 
     report("protocol_ack_falls_after_req", ack_early_violations == 0,
@@ -1185,7 +1273,9 @@ module tb_port;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd1_000_000_000);
+    void'($value$plusargs("rounds=%d", rounds));
+    #(64'(rounds) * 64'd50_000_000);
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", pass_count, fail_count + 1);
     $finish;
