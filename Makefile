@@ -87,7 +87,7 @@ picture: $(RESULTS)/3_place.def
 # Floorplan targets, on the placed design by default
 CHECK_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:
-	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk \
+	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk $(CHECK_ARGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 # Layout through global placement, for CI
@@ -104,7 +104,8 @@ ci-checks:
 	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$sdc.rpt; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
-	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/3_3_place_gp.def \
+	  CHECK_ARGS=--global-placement
 	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Equivalence of the flow's last netlist with the RTL

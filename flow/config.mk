@@ -7,8 +7,7 @@ export PLATFORM = ihp-sg13g2
 export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export PROJECT_SDC = $(SDC_FILE)
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/cubeb_trk.sv
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/cubeb_trk.v
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 
 # Memories
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -44,6 +43,3 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-
-# Repair and detailed placement
-export TNS_END_PERCENT = 100

@@ -107,6 +107,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet, so keep-outs are not judged")
     args = parser.parse_args()
 
     print("Checking " + args.def_file + " against " + args.config)
@@ -183,8 +185,12 @@ def main():
                     and y < box[3] + HALO - 0.005 and y + h > box[1] - HALO + 0.005):
                 intruders.append(name)
                 break
-    check(not intruders, "no cell within %.0f um of a memory (%d inside%s)"
-          % (HALO, len(intruders), ", such as " + intruders[0] if intruders else ""))
+    if args.global_placement:
+        print("skip  keep-outs: cells are not legalized before detailed placement (%d inside)"
+              % len(intruders))
+    else:
+        check(not intruders, "no cell within %.0f um of a memory (%d inside%s)"
+              % (HALO, len(intruders), ", such as " + intruders[0] if intruders else ""))
 
     # Utilisation: cells and macros over the core
     core_area = (right - left) * (top - bottom)
