@@ -14,7 +14,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 BUILD = os.path.join(os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "port")), "mutants")
-ROUNDS = os.environ.get("ROUNDS", "20")
+ROUNDS = os.environ.get("ROUNDS", "40")
 SEED = os.environ.get("SEED", "1")
 
 PORT = "cubeb_regport.sv"

@@ -736,7 +736,7 @@ module tb_port;
     logic [7:0]  words[8];
     string       errors = "";
     for (int i = 0; i < 8; i++) begin
-      words[i] = (i == 0) ? 8'h00 : (i == 7) ? 8'hff : 8'($urandom());
+      words[i] = (i == 0) ? 8'h00 : (i == 7) ? 8'hff : 8'(32 * i + $urandom_range(30, 1));
       for (int bank = 0; bank < 2; bank++) begin
         values[bank][i] = $urandom();
         write_reg(16'h1000 | (16'(bank) << 8) | 16'(words[i]), {16'hdead, values[bank][i]}, r);
@@ -1186,11 +1186,12 @@ module tb_port;
           write_reg(16'h1000 | 16'(word), code_data(16'h8000 | 16'(round)), r);
         end
         begin
-          // Aim every other round at the last two host cycles before the accept
+          // Aim every other round at the third host edge before the accept, the
+          // latest at which the host can still hold the old ready level
           if (round % 2 == 0)
             #($urandom_range(10 * HOST_HALF, 0));
           else
-            #($urandom_range(6 * HOST_HALF - HOST_SKEW, 4 * HOST_HALF - HOST_SKEW));
+            #($urandom_range(4 * HOST_HALF + 2000, 4 * HOST_HALF - 4000));
           core_reset_pulse($urandom_range(1000, 50));
         end
         begin
