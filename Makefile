@@ -31,7 +31,7 @@ export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place step timing congestion picture ci-flow ci-checks \
-  floorplan-check eqcheck early ci
+  floorplan-check chain-check eqcheck early ci
 
 all: place timing
 
@@ -90,6 +90,12 @@ floorplan-check:
 	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk $(CHECK_ARGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
+# Scan chains, from each scan input to its scan output
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+chain-check:
+	CHECK_ODB=$(CHECK_ODB) $(PINNED) $(PNR_CMD) scripts/chain_check.tcl > $(REPORTS)/chain_check.rpt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|chain check)' $(REPORTS)/chain_check.rpt; exit $$status
+
 # Layout through global placement, for CI
 ci-flow: synth floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -104,6 +110,7 @@ ci-checks:
 	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$sdc.rpt; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/3_3_place_gp.def \
 	  CHECK_ARGS=--global-placement
 	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb

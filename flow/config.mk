@@ -41,5 +41,6 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Global placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

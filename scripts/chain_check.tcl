@@ -1,0 +1,114 @@
+# Cubeb-TRK scan chain check
+
+set failures 0
+proc verdict {ok text} {
+    global failures
+    puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
+    if {!$ok} { incr failures }
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+puts "Checking the scan chains of $::env(CHECK_ODB)"
+
+# Find the scan inputs and ports that a net reaches through buffers
+proc reached {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            }
+        }
+    }
+    return $found
+}
+
+# Follow a clock net back through clock gates and buffers to its port
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Walk each chain from its scan input to its scan output
+set on_chain [dict create]
+for {set index 0} {$index < 8} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set last ""
+    set broken ""
+    set clock [expr {$index < 7 ? "core_clk" : "host_clk"}]
+    set foreign 0
+    while {1} {
+        set next [reached $net]
+        if {[llength $next] != 1} {
+            set broken "[llength $next] scan loads after [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]"
+            break
+        }
+        lassign [lindex $next 0] kind object
+        if {$kind eq "port"} {
+            if {$object ne "scan_out\[$index\]"} { set broken "ends on $object" }
+            break
+        }
+        if {[dict exists $on_chain [$object getName]]} {
+            set broken "[$object getName] is on two chains"
+            break
+        }
+        dict set on_chain [$object getName] $index
+        if {[clock_port [[$object findITerm CLK] getNet]] ne $clock} { incr foreign }
+        set last $object
+        incr length
+        set net [output_net $object]
+    }
+    verdict [expr {$broken eq ""}] "chain $index from scan_in\[$index\] to scan_out\[$index\], $length flops[expr {$broken eq "" ? "" : ": $broken"}]"
+    verdict [expr {$foreign == 0}] "chain $index on $clock alone ($foreign flops on another clock)"
+    if {$last ne ""} {
+        verdict [expr {![string match *stage1_q* [$last getName]]}] \
+            "chain $index ends on [$last getName], no synchroniser's first stage"
+    }
+}
+
+# Check that every scan flop is on a chain
+set missing 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+        incr missing
+    }
+}
+verdict [expr {$missing == 0}] "every scan flop on a chain ($missing left out)"
+
+puts "chain check: $failures failed"
+exit [expr {$failures > 0}]
