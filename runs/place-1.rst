@@ -8,12 +8,7 @@ every flop swapped for its scan flop, the power grid, timing- and
 routability-driven global placement at a density of 0.60, repair and detailed
 placement. The stock flow took about a minute on 8 cores.
 
-.. image:: placed.png
-
-The picture (``make picture``, run place-1) shows the sample channel filled with
-the capture and read registers, the lane array, FFT and search in the middle
-band, and the replay logic below the code memories. The hatched gaps between
-memories carry soft blockages.
+The layout of this run looked as that of run place-3 (see ``place-3.rst``).
 
 Timing
 ------

@@ -13,9 +13,10 @@ run                stage reached         WNS (ns)  TNS (ns)  hold (ns) overflow 
 stub, pdn-grid     power grid, stopped   --        --        --        --         --    --
 synth-lanes L=8    synthesis             +0.26 e   --        --        --         --    1,417,938
 synth-lanes L=12   synthesis             +0.20 e   --        --        --         --    1,439,354
-place-1, scan fix  floorplan             --        --        --        --         --    --
+place-1, first try floorplan             --        --        --        --         --    --
 place-1            detailed placement    +0.509    0.000     -0.478    0          --    1,546,560
-place-2            detailed placement    +0.510    0.000     -0.499    --         --    --
+place-2            detailed placement    +0.510    0.000     -0.499    0          --    1,544,966
+place-3, chains    detailed placement    +0.510    0.000     -0.482    5 edges    --    1,545,195
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout. Areas include the eight
@@ -29,3 +30,6 @@ Records:
 * ``place-1.rst``: the first full-size placement, its worst paths, congestion and picture.
 * ``crossing-hold.rst``: crossing waivers that reached inside one clock.
 * ``floorplan-check.rst``: the floorplan check failing on a turned memory.
+* ``eqcheck.rst``: the equivalence job, and a bad netlist failing it.
+* ``flow-check.rst``: the flow check failing on a constraint that names nothing.
+* ``place-3.rst``: placement with the scan chains stitched, the chain check and the picture.
