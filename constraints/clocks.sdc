@@ -1,6 +1,6 @@
 # Cubeb-TRK clocks
 
-# Core clock
+# Define the core clock
 if {$mode eq "shift"} {
     create_clock -name core_clk -period 40.0 [get_ports core_clk]
     set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
@@ -10,7 +10,7 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
-# Host clock
+# Define the host clock
 if {$mode eq "shift"} {
     create_clock -name host_clk -period 40.0 [get_ports host_clk]
     set_clock_uncertainty -setup 1.2 [get_clocks host_clk]
@@ -20,7 +20,7 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

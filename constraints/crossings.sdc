@@ -5,14 +5,14 @@
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set crossing_delay 8.146
 
-# Resets
+# Constrain the resets
 set resets [get_ports {core_rst_n host_rst_n}]
 # Bound the asynchronous assertion from the pins to every register it clears
 set_max_delay $crossing_delay -ignore_clock_latency -from $resets
 # Assertion is asynchronous and release passes the reset synchronisers
 set_false_path -hold -from $resets
 
-# Register port request, host to core
+# Constrain the request, host to core
 set forward [get_cells {u_regport.forward_q*}]
 set request_sync [get_pins {u_regport.u_req_sync.stage1_q*/D}]
 # Bound the forwarded request into its synchroniser
@@ -20,14 +20,14 @@ set_max_delay $crossing_delay -ignore_clock_latency -from $forward -to $request_
 # The synchroniser's first stage takes the request at any phase
 set_false_path -hold -from $forward -to $request_sync
 
-# Held address, write flag and data, host to core
+# Constrain the held address, write flag and data, host to core
 set held [get_cells {u_regport.hold_write* u_regport.hold_addr* u_regport.hold_wdata*}]
 # Bound the held request, which the core reads only after the synchronised request
 set_max_delay $crossing_delay -ignore_clock_latency -from $held -to [get_clocks core_clk]
 # The held request stays unchanged while the core samples it
 set_false_path -hold -from $held -to [get_clocks core_clk]
 
-# Acknowledge, core to host
+# Constrain the acknowledge, core to host
 set acknowledge [get_cells {u_regport.core_ack*}]
 set acknowledge_sync [get_pins {u_regport.u_ack_sync.stage1_q*/D}]
 # Bound the acknowledge into its synchroniser
@@ -35,7 +35,7 @@ set_max_delay $crossing_delay -ignore_clock_latency -from $acknowledge -to $ackn
 # The synchroniser's first stage takes the acknowledge at any phase
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 
-# Ready state, core to host
+# Constrain the ready state, core to host
 set ready [get_cells {u_regport.core_ready*}]
 set ready_sync [get_pins {u_regport.u_ready_sync.stage1_q*/D}]
 # Bound the ready state into its synchroniser
@@ -43,7 +43,7 @@ set_max_delay $crossing_delay -ignore_clock_latency -from $ready -to $ready_sync
 # The synchroniser's first stage takes the ready state at any phase
 set_false_path -hold -from $ready -to $ready_sync
 
-# Answer, core to host
+# Constrain the answer, core to host
 set answer [get_cells {u_regport.answer_err* u_regport.answer_rdata*}]
 # Bound the answer, which the host reads only after the synchronised acknowledge
 set_max_delay $crossing_delay -ignore_clock_latency -from $answer -to [get_clocks host_clk]

@@ -1,6 +1,6 @@
 # Cubeb-TRK port budgets
 
-# Drivers and loads
+# Set drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [concat [all_inputs] [all_outputs]]
 
@@ -9,7 +9,7 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 set host_ref [at_mean_arrival host_clk]
 
-# Outside share of each interface
+# Choose the outside share of each interface
 if {$mode eq "shift"} {
     set smp_budget 16.0
     set reg_budget 16.0
@@ -22,14 +22,14 @@ if {$mode eq "shift"} {
     set scan_budget 3.3
 }
 
-# Sample ingest, west edge
+# Budget the sample ingest, west edge
 set smp_inputs [get_ports {smp_data[*] smp_strobe smp_epoch}]
 set_input_delay {*}$core_ref -max $smp_budget $smp_inputs
 set_input_delay {*}$core_ref -min 0.0 $smp_inputs
 set_output_delay {*}$core_ref -max $smp_budget [get_ports smp_armed]
 set_output_delay {*}$core_ref -min 0.0 [get_ports smp_armed]
 
-# Register port, east edge
+# Budget the register port, east edge
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_err reg_rdata[*]}]
 set_input_delay {*}$host_ref -max $reg_budget $reg_inputs
@@ -37,12 +37,12 @@ set_input_delay {*}$host_ref -min 0.0 $reg_inputs
 set_output_delay {*}$host_ref -max $reg_budget $reg_outputs
 set_output_delay {*}$host_ref -min 0.0 $reg_outputs
 
-# Interrupts, east edge
+# Budget the interrupts, east edge
 set irq_outputs [get_ports {irq_done irq_status[*]}]
 set_output_delay {*}$core_ref -max $irq_budget $irq_outputs
 set_output_delay {*}$core_ref -min 0.0 $irq_outputs
 
-# Scan, south edge; chain 7 runs on the host clock
+# Budget the scan ports, south edge, with chain 7 on the host clock
 set scan_core_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_ref -max $scan_budget $scan_core_inputs
 set_input_delay {*}$core_ref -min 0.0 $scan_core_inputs
