@@ -33,7 +33,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build and write
+# Build and write the netlist
 synthesize -stages $results/1_2_stages
 report_results
 report_results > $reports/synth_results.txt

@@ -1,6 +1,6 @@
 # Cubeb-TRK tools
 
-# Synthesis
+# Synthesize
 SYNTH_TOOL := gatesyn
 SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 
@@ -8,15 +8,15 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL := /usr/local/bin/laypnr
 PNR_CMD = $(PNR_TOOL) -exit -no_splash
 
-# Equivalence
+# Check equivalence
 EQUIV_TOOL := eqcheck
 EQUIV_CMD = $(EQUIV_TOOL) --config
 
-# Pictures, from DEF, since the viewer can't read the router's own database
+# Draw pictures from DEF, since the viewer can't read the router's own database
 VIEW_TOOL := openroad
 VIEW_CMD = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
 
-# Tool versions, for the logs
+# Print the tool versions
 tool-versions:
 	@$(SYNTH_TOOL) --version | head -1
 	@echo exit | $(PNR_TOOL) -no_splash 2>&1 | head -1
