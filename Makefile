@@ -17,7 +17,7 @@ DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 MODES := func shift capture
 
-# Flow jobs run on 8 pinned cores
+# Pin flow jobs to 8 cores
 CPUS ?= 0-7
 THREADS := 8
 PINNED := taskset -c $(CPUS)
@@ -35,7 +35,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 all: place timing
 
-# Synthesis, then the flow's own database
+# Synthesize, then build the flow's database
 synth:
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@echo "Synthesizing cubeb_trk with LANES=$(LANES)"
@@ -45,12 +45,12 @@ synth:
 	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-# Floorplan: pins, scan flops, macros, power grid
+# Lay out pins, scan flops, macros and the power grid
 floorplan:
 	$(ORFS) do-floorplan
 	$(MAKE) --no-print-directory $(RESULTS)/2_1_floorplan.def $(RESULTS)/2_floorplan.def
 
-# Placement through detailed placement
+# Place through detailed placement
 place:
 	$(ORFS) do-place
 	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_4_place_resized.def \
@@ -64,7 +64,7 @@ step:
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*.def.log 2>&1
 
-# Slack of each mode at the slow corner, from the placed design
+# Time each mode at the slow corner on the placed design
 TIMING_ODB ?= $(RESULTS)/3_place.odb
 timing:
 	@for mode in $(MODES); do \
@@ -74,29 +74,29 @@ timing:
 	  grep '^MODE' $(REPORTS)/timing_$$mode.rpt || exit 1; \
 	done
 
-# Global routing overflow of the placed design
+# Route the placed design globally to measure congestion
 congestion:
 	CONGESTION_ODB=$(RESULTS)/3_place.odb CONGESTION_REPORT=$(REPORTS)/congestion.rpt \
 	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
 	  $(PINNED) $(PNR_CMD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log
 
-# Picture of the placed design
+# Draw the placed design
 picture: $(RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_FILE=runs/placed.png $(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# Floorplan targets, on the placed design by default
+# Check the floorplan targets, on the placed design by default
 CHECK_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:
 	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk $(CHECK_ARGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
-# Scan chains, from each scan input to its scan output
+# Check the scan chains
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 chain-check:
 	CHECK_ODB=$(CHECK_ODB) $(PINNED) $(PNR_CMD) scripts/chain_check.tcl > $(REPORTS)/chain_check.rpt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|chain check)' $(REPORTS)/chain_check.rpt; exit $$status
 
-# Layout through global placement, for CI
+# Lay out through global placement and check it, for CI
 ci-flow: synth floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
@@ -115,10 +115,10 @@ ci-checks:
 	  CHECK_ARGS=--global-placement
 	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb
 
-# Equivalence of the flow's last netlist with the RTL
+# Check the last netlist of CI against the RTL
 include tools/eqcheck.mk
 
-# Constraints and taps before routing
+# Check constraints and taps before routing
 EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
 early:
 	signoff run signoff/cubeb_trk.toml --early $(EARLY_DEF) --out build/signoff/early

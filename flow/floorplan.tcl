@@ -79,8 +79,8 @@ foreach inst [list $sample0 $sample1 $sample2 $sample3 $code0 $code1 $surface0 $
         [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
 
-# Leave the gaps between memories of a row to the broadcast and stall nets and their
-# buffers: a soft blockage keeps the placer's cells out and lets repair in
+# Leave the gaps between memories of a row to the broadcast and stall nets. A soft
+# blockage keeps the placer's cells out and lets repair buffers in.
 foreach {west east} [list $sample0 $sample1 $sample1 $code0 $sample2 $sample3 $sample3 $code1 $surface0 $surface1] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]

@@ -4,15 +4,15 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
 
-# West edge, beside the sample channel: sample ingest with the core clock and reset
+# Put the sample ingest, core clock and reset on the west edge by the sample channel
 set_io_pin_constraint -region left:1150-1240 \
     -pin_names [port_names {core_clk core_rst_n smp_*}]
 
-# East edge, below the code memories: register port, host clock and reset, interrupts
+# Put the register port, host clock, host reset and interrupts on the east edge
 set_io_pin_constraint -region right:500-1000 \
     -pin_names [port_names {host_clk host_rst_n reg_* irq_*}]
 
-# South edge, east of the surface memories: scan
+# Put the scan ports on the south edge, east of the surface memories
 set_io_pin_constraint -region bottom:1700-1990 \
     -pin_names [port_names {scan_*}]
 

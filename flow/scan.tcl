@@ -1,9 +1,6 @@
 # Cubeb-TRK scan flops
 
-# Swap every flop for its scan twin before the power grid is built. The scan enable
-# goes on the scan_en port, and each scan input loops back from the flop's own
-# output (or takes its data where nothing reads it) until the chains are stitched
-# after global placement.
+# Find the scan enable and the scan twins
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -22,7 +19,8 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $twins $master]} continue
 
-    # Note the connections, then put the twin in the flop's place
+    # Replace the flop by its twin under its name and nets, since masters whose
+    # pins differ can't be swapped in place
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -35,7 +33,8 @@ foreach inst [$block getInsts] {
         [$twin findITerm $pin] connect $net
     }
 
-    # Hold shift off the data path: enable from scan_en, scan input from own output
+    # Loop the scan input back from the flop's own output, or its data where nothing
+    # reads it, until the chains are stitched after global placement
     [$twin findITerm SCE] connect $scan_enable
     foreach pin {Q Q_N D} {
         if {[dict exists $nets $pin]} {

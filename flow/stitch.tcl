@@ -1,9 +1,5 @@
 # Cubeb-TRK scan chains
 
-# Stitch by location after global placement: chains 0 to 6 on the core clock and
-# chain 7 on the host clock, each in rising-edge flops of one domain. A
-# synchroniser's first stage is always followed by its second stage, so that it
-# feeds nothing else and never ends a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 7
@@ -44,7 +40,7 @@ proc clock_source {net} {
     }
 }
 
-# Sort the scan flops into domains
+# Sort the scan flops by clock, all on rising edges
 set domains [dict create core_clk {} host_clk {}]
 set sources [dict create]
 foreach inst [$block getInsts] {
@@ -59,7 +55,8 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock $inst
 }
 
-# Pair each synchroniser's first stage with its second
+# Pair each synchroniser's first stage with its second. The second always follows
+# the first in a chain, so that the first feeds nothing else and never ends one.
 set second_stage [dict create]
 foreach inst [concat {*}[dict values $domains]] {
     set name [$inst getName]
@@ -189,7 +186,7 @@ proc stitch {index flops} {
     utl::info FLW 920 "Scan chain $index: [llength $flops] flops, [$first getName] to [$last getName]."
 }
 
-# Stitch the core chains, then the host chain
+# Stitch chains 0 to 6 on the core clock and chain 7 on the host clock
 set chain 0
 foreach stripe [stripes [dict get $domains core_clk] $core_chains] {
     stitch $chain [with_synchronisers [stripe_order $stripe] $second_stage]
