@@ -48,7 +48,8 @@ synth:
 # Lay out pins, scan flops, macros and the power grid
 floorplan:
 	$(ORFS) do-floorplan
-	$(MAKE) --no-print-directory $(RESULTS)/2_1_floorplan.def $(RESULTS)/2_floorplan.def
+	$(MAKE) --no-print-directory $(RESULTS)/2_1_floorplan.def $(RESULTS)/2_2_floorplan_macro.def \
+	  $(RESULTS)/2_floorplan.def
 
 # Place through detailed placement
 place:
