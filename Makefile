@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 SHELL := /bin/bash
 PROJECT := $(CURDIR)
 FLOW_DIR := $(PROJECT)/build/flow
@@ -31,7 +33,7 @@ export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place step timing congestion picture ci-flow ci-checks \
-  floorplan-check chain-check eqcheck early ci
+  floorplan-check chain-check eqcheck early ci unit bench
 
 all: place timing
 
@@ -124,4 +126,20 @@ EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
 early:
 	signoff run signoff/cubeb_trk.toml --early $(EARLY_DEF) --out build/signoff/early
 
-ci: ci-flow eqcheck early
+# Four-state reset run of the control outputs
+include tools/fourstate/fourstate.mk
+
+# Model, unit tests and the top-level smoke test
+unit:
+	python3 model/test_model.py
+	bash tests/fft/run.sh
+	python3 tests/front/run.py
+	python3 tests/back/run.py --quick
+	bash tests/port/run.sh
+	bash tests/top/run.sh
+
+# Lock, design, testbench, coverage and mutants by the sign-off command
+bench:
+	signoff run signoff/cubeb_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+ci: bench unit ci-flow eqcheck early fourstate
