@@ -29,7 +29,7 @@ lane spacing             G / 8 chip = 1/2 chip        see `Delay groups`_
 sub-blocks               32 of 256 samples            FFT input, bins 250 Hz apart
 pass                     8,192 cycles                 one sample for each cycle
 update                   P = groups x rates passes    P x 8,192 + drain
-drain                    about 900 cycles at L = 12   last unload, FFT, search, interpolation
+drain                    about 560 cycles at L = 12   last unload, FFT, search, interpolation
 full grid                32 passes, about 263,000     block period 491,520 cycles
 ======================== ============================ ==========================================
 
@@ -38,10 +38,12 @@ the first synthesis to the value, 8 or 12, whose cell count came nearest the
 planned 32,000 cells (see runs/).
 
 The drain is the time from the end of the last pass to ``irq_done``. It holds
-the unload of the last sub-block (L + 2 writes), the FFT of the last slot
-(32 (L + 2) cycles plus about 70 of pipeline), the search of its main lanes
-(16 L reads), about ten cross reads and three 8-step divisions. At L = 12 this
-is about 900 cycles, inside the 1,500 that the sustained-workload target allows.
+the unload of the last sub-block (L + 2 writes, about 20 cycles with the
+replay and wipe-off pipeline), the FFT of the last slot (32 (L + 2) steps plus
+its 39-step latency), the cross reads and three 8-step divisions. The search
+takes each power as the FFT writes it back, so it adds no scan of its own. At
+L = 12 this is about 560 cycles, inside the 1,500 that the sustained-workload
+target allows.
 
 Data flow
 ---------
