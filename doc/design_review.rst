@@ -75,7 +75,7 @@ Points that were recomputed and found to hold: the surface slots (224 words at
 L = 12, two to each SRAM, none rewritten while still read), the SRAM sharing
 between FFT and unload, word packing, the SRAM output hold through a stall, the
 accumulator range (256 x 64 = 16,384), the code window (8 chips at L = 8 and
-12 with the interleaved groups), the cycle budget (drain about 900 cycles at
+12 with the interleaved groups), the cycle budget (drain about 560 cycles at
 L = 12 against 1,500), the area (macros 956,869 um2, 33.7% of a 1,995 x 1,425
 um core), the widest macro row (1,806 um), the pin counts for each edge, the
 port budgets (2.6 ns in, 4.2 ns out), the 512x64 read with an early SRAM clock,
