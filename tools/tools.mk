@@ -23,3 +23,9 @@ tool-versions:
 	@$(EQUIV_TOOL) --version | head -1
 	@$(VIEW_TOOL) -version
 .PHONY: tool-versions
+
+# Settings of the place-and-route tool itself, sourced by the layout scripts
+export PNR_SETUP_TCL := $(CURDIR)/tools/laypnr_setup.tcl
+
+# Bound the tree builder's skew, which it would otherwise spend on timing
+export CTS_TOOL_ARGS := -max_skew 0.15
