@@ -32,7 +32,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place step timing congestion picture ci-flow ci-checks \
+.PHONY: all synth floorplan place cts grt route finish skew step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check eqcheck early ci unit bench
 
 all: place timing
@@ -66,6 +66,36 @@ step:
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*.def.log 2>&1
+
+# Build the clock trees and repair timing after them
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+cts:
+	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
+
+# Route globally, then in detail with antenna repair and fill
+grt:
+	$(ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, DEF and netlist, then merge the GDS
+finish:
+	$(ORFS) do-finish do-gds
+
+# Measure the clock arrivals at both corners
+SKEW_ODB ?= $(RESULTS)/4_cts.odb
+skew:
+	@for corner in slow fast; do \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(PINNED) $(PNR_CMD) scripts/clock_skew.tcl \
+	    > $(REPORTS)/skew_$$corner.rpt 2>&1 || exit 1; \
+	  grep -E '^(core|host)_clk' $(REPORTS)/skew_$$corner.rpt || exit 1; \
+	done
 
 # Time each mode at the slow corner on the placed design
 TIMING_ODB ?= $(RESULTS)/3_place.odb
