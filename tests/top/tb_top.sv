@@ -2,9 +2,10 @@
 
 `timescale 1ps / 1ps
 
-module tb_top;
+module tb_top #(
+  parameter int LANES = 12
+);
 
-  localparam int  LANES       = 12;
   localparam time CORE_HALF   = 4073;
   localparam time HOST_HALF   = 10000;
   localparam time HOST_SKEW   = 2000;
@@ -161,11 +162,30 @@ module tb_top;
     smp_epoch  = 1'b0;
   endtask
 
+  // Deliberate faults for the runs that must fail
+  // A comma-separated +break list names them: id, code, arm, done and scan.
+
+  string breaks = "";
+
+  function automatic bit broken(input string name);
+    for (int i = 0; i + name.len() <= breaks.len(); i++)
+      if (breaks.substr(i, i + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("break=%s", breaks));
+    if (broken("scan"))
+      force scan_out = 8'h01;
+  end
+
   // Run the update
 
   string result_name[5] = '{"result_delay", "result_doppler", "result_rate", "result_power",
                             "result_peak"};
   int    max_gap = 2;
+  int    density = 0;
 
   initial begin
     bit          bank;
@@ -180,6 +200,7 @@ module tb_top;
       $finish;
     end
     void'($value$plusargs("gap=%d", max_gap));
+    void'($value$plusargs("density=%d", density));
     $readmemh(case_path, case_words);
     $display("INFO case %s, clock phases: core %0d ps, host %0d ps", case_path, core_phase,
              host_phase);
@@ -192,14 +213,15 @@ module tb_top;
     host_rst_n = 1'b1;
     repeat (20) @(posedge host_clk);
 
-    read_reg(16'h0000);
+    read_reg(broken("id") ? 16'h0005 : 16'h0000);
     report("id", !err && data == 32'hCB7B_0000 + 256 * LANES + 1, $sformatf("%h", data));
 
     // Load the code bank
     bank = case_words[CASE_CONFIG + 7][24];
     $display("INFO loading code bank %0d", bank);
     for (int word = 0; word < 256; word++)
-      write_reg(16'h1000 | (16'(bank) << 8) | 16'(word), case_words[CASE_CODE + word]);
+      write_reg(16'h1000 | (16'(bank ^ broken("code")) << 8) | 16'(word),
+                case_words[CASE_CODE + word]);
     errors = "";
     for (int word = 0; word < 256; word += 17) begin
       read_reg(16'h1000 | (16'(bank) << 8) | 16'(word));
@@ -209,7 +231,7 @@ module tb_top;
     report("code_load", errors == "", errors);
 
     // Capture one block
-    write_reg(16'h0002, 32'h1);
+    write_reg(16'h0002, {31'd0, !broken("arm")});
     repeat (4) @(posedge core_clk);
     report("smp_armed", smp_armed == 1'b1);
     $display("INFO capturing 8,192 samples");
@@ -222,6 +244,10 @@ module tb_top;
     report("block_complete", !err && data[6] == 1'b1, $sformatf("%h", data));
 
     // Configure and start
+    if (density != 0) begin
+      $display("INFO stall density %0d", density);
+      write_reg(16'h0004, {16'hace1, 8'(density), 8'h01});
+    end
     for (int i = 0; i < 8; i++)
       write_reg(16'h0008 + 16'(i), case_words[CASE_CONFIG + i]);
     passes = case_words[CASE_CONFIG + 7][3:0] * case_words[CASE_CONFIG + 7][19:16];
@@ -232,7 +258,7 @@ module tb_top;
 
     $display("INFO waiting for irq_done over %0d passes", passes);
     waited = 0;
-    while (!irq_done && waited < passes * 8192 + 20000) begin
+    while (!irq_done && waited < (passes * 8192 + 20000) * (density == 0 ? 1 : 256 / (256 - density))) begin
       @(posedge core_clk);
       waited++;
     end
@@ -262,7 +288,7 @@ module tb_top;
     end
     report("surface_probes", errors == "", errors);
 
-    write_reg(16'h0003, 32'h2);
+    write_reg(16'h0003, broken("done") ? 32'h0 : 32'h2);
     repeat (4) @(posedge core_clk);
     read_reg(16'h0003);
     report("done_cleared", !err && !data[1] && !irq_done, $sformatf("%h", data));
