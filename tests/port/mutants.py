@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 # Register port mutants
 
-# Each mutant changes one rule of the port or the register file in a copy of
-# the RTL. The port testbench must fail on every mutant, and every check of
-# the testbench must fail on at least one of them.
-
 import os
 import re
 import shutil
@@ -20,7 +16,10 @@ SEED = os.environ.get("SEED", "1")
 PORT = "cubeb_regport.sv"
 REGS = "cubeb_registers.sv"
 
-# name, file, text to replace, replacement (a list of pairs for several edits)
+# Change one rule of the port or register file in each mutant
+# The testbench must fail on every mutant, and each of its checks must fail on
+# at least one. Entries give the name, the file, the text to replace and its
+# replacement, or a list of pairs for several edits.
 MUTANTS = [
     ("id_value", REGS, "32'(256 * LANES) + 32'd1", "32'(256 * LANES) + 32'd2"),
     ("stall_reserved_bit", REGS, "{stall_seed, stall_density, 7'd0, stall_enable}",
