@@ -70,6 +70,9 @@ module cubeb_regport (
   end
 
   // Wait out answers in flight after reset
+  // An answer to a request that the core took just before the host reset has
+  // come and gone after 8 host cycles, for any register file that answers
+  // within 8 core cycles (the surface read takes 5).
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n)
       host_wait_count <= '0;
