@@ -15,6 +15,8 @@ EQUIV_CMD = $(EQUIV_TOOL) --config
 # Draw pictures from DEF, since the viewer can't read the router's own database
 VIEW_TOOL := openroad
 VIEW_CMD = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
+# Heat maps are filled in only with the viewer's window open, off screen
+VIEW_GUI_CMD = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -no_splash
 
 # Print the tool versions
 tool-versions:
