@@ -7,9 +7,10 @@ include tools/tools.mk
 SHELL := /bin/bash
 PROJECT := $(CURDIR)
 FLOW_DIR := $(PROJECT)/build/flow
-RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/base
-REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/base
-LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/base
+FLOW_VARIANT ?= base
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(FLOW_VARIANT)
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(FLOW_VARIANT)
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(FLOW_VARIANT)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
@@ -26,13 +27,13 @@ PINNED := taskset -c $(CPUS)
 
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_TOOL) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_TOOL) FLOW_VARIANT=$(FLOW_VARIANT) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place cts grt route finish skew step timing congestion picture ci-flow ci-checks \
+.PHONY: all synth floorplan place cts grt route finish skew outline routed-picture congestion-picture step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check eqcheck early ci unit bench
 
 all: place timing
@@ -116,6 +117,20 @@ congestion:
 # Draw the placed design
 picture: $(RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_FILE=runs/placed.png $(VIEW_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Size the outline from the synthesized netlist, with scan flops
+outline:
+	python3 scripts/outline.py $(RESULTS)/1_2_yosys.v --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(SRAM_LEFS))
+
+# Draw the routed design and the congestion map of its global route
+routed-picture: $(RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_FILE=runs/routed.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(LOGS)/routed_picture.log 2>&1
+
+congestion-picture: $(RESULTS)/5_1_grt.def
+	PICTURE_DEF=$< PICTURE_FILE=runs/congestion.png MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
 
 # Check the floorplan targets, on the placed design by default
 CHECK_DEF ?= $(RESULTS)/3_place.def

@@ -8,10 +8,12 @@ foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the macros and cells alone
+# Draw the macros and cells, with the signal and clock wires once routed
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
 save_image -width 1600 \
-    -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option [list Nets/Signal $routes] \
+    -display_option [list Nets/Clock $routes] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option [list {Instances/Physical/Fill cell} false] \
     $::env(PICTURE_FILE)
