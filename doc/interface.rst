@@ -58,8 +58,9 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four until
 ``reg_ack`` rises. ``reg_err`` and ``reg_rdata`` are valid while ``reg_ack`` is
 1. You then drop ``reg_req``, and ``reg_ack`` falls one or two host cycles
 later. A new request may be raised as soon as ``reg_ack`` is 0; the port takes
-it once the core has dropped its side of the previous one. A request takes
-about 8 host cycles from ``reg_req`` to ``reg_ack``.
+it once the core has dropped its side of the previous one. A request takes 6 to
+9 host cycles from ``reg_req`` to ``reg_ack``, depending on the phase of the two
+clocks. The core answers every request within 8 core cycles of taking it.
 
 The port captures address, write flag and data into host registers when it
 takes a request. These registers are not cleared by either reset, and they are
@@ -80,10 +81,11 @@ address     name              access description
 0x0001      ``CONTROL``       W      bit 0 ``START``: start an update (refusal rules below)
 0x0002      ``CAPTURE``       RW     bit 0 ``ARM``; read only: bits 3:2 half 0 state, 5:4 half 1 state
                                      (0 empty, 1 filling, 2 complete, 3 in use), bit 6 a complete half
-                                     exists, bit 7 the newest complete half
+                                     exists, bit 7 the newest complete half (valid with bit 6)
 0x0003      ``STATUS``        R/W1C  bit 0 ``RUNNING`` (read only), bit 1 ``DONE``, bit 2 ``OVERRUN``,
                                      bit 3 ``SHORT_BLOCK``, bit 4 ``EDGE_LOW`` and bit 5 ``EDGE_HIGH``
-                                     (results, cleared at start); writing 1 clears bits 1 to 3
+                                     (results, cleared at start); writing 1 clears bits 1 to 3;
+                                     a start leaves ``DONE`` as it is
 0x0004      ``STALL``         RW     bit 0 ``ENABLE``, bits 15:8 ``DENSITY``, bits 31:16 ``SEED``
 0x0008      ``CARR_FREQ``     RW     signed, 2^-32 cycles per sample, at sample 4,096
 0x0009      ``CARR_PHASE``    RW     2^-32 cycles, at sample 0
@@ -142,11 +144,14 @@ event                           outcome
                                 both halves are empty, results and status are cleared, and
                                 ``smp_armed``, ``irq_done`` and ``irq_status`` are 0. The SRAM
                                 contents are kept. A register request in flight ends with
-                                ``reg_err``, and a request is refused with ``reg_err`` until the
-                                core's ready state reaches the host side, at least 10 core cycles
-                                and 2 host cycles after ``core_rst_n`` rises. A request held from
-                                before the reset is never performed by the core: after reset the
-                                core acts only on a request it has first seen low.
+                                ``reg_err``. Such a request may still have been performed just
+                                before the reset: a register write is then undone by the reset,
+                                but a ``CODE`` write stays in its SRAM. A request is refused with
+                                ``reg_err`` until the core's ready state reaches the host side, at
+                                least 10 core cycles and 2 host cycles after ``core_rst_n`` rises.
+                                The core acts on no request until 3 cycles after it reports ready,
+                                and then only on one that it has first seen low, so a request held
+                                from before the reset is never performed.
 ``host_rst_n`` low alone        The host side of the port returns to idle: ``reg_ack``,
                                 ``reg_err`` and ``reg_rdata`` are 0. The core is not affected and
                                 an update continues. A request taken before the reset is performed
