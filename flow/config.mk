@@ -23,9 +23,12 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
 
-# Floorplan: core 1,995 x 1,425 um (1.4:1), 10 um to the die edge
-export DIE_AREA = 0 0 2015.52 1447.74
-export CORE_AREA = 10.08 11.34 2005.44 1436.42
+# Floorplan at RTL freeze, from scripts/outline.py (make outline): 559,425 um2 of
+# cells with scan flops and 956,869 um2 of memories need 2,860,931 um2 of core at
+# 53%. A core 1.4 times as wide as high, snapped up to whole sites and rows, is
+# 2,001.60 x 1,432.62 um (52.9%), with 10.08 and 11.34 um to the die edge.
+export DIE_AREA = 0 0 2021.76 1455.30
+export CORE_AREA = 10.08 11.34 2011.68 1443.96
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0

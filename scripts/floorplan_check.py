@@ -26,7 +26,7 @@ PIN_SIDES = [
     (r"^(host_clk|host_rst_n|reg_.*|irq_.*)$", "east"),
     (r"^scan_.*$", "south"),
 ]
-CORE_SIZE = (1995.0, 1425.0)
+CORE_SIZE = (2001.6, 1432.62)
 ASPECT = 1.4
 HALO = 10.0
 CHANNEL = (90.0, 110.0)
@@ -176,6 +176,8 @@ def main():
     intruders = []
     for name, master, x, y, orient in components:
         w, h = sizes[master]
+        if master.startswith(("sg13g2_fill_", "sg13g2_decap_")):
+            continue
         if master.startswith("RM_"):
             macro_area += w * h
             continue
