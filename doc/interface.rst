@@ -12,31 +12,31 @@ clear ``STATUS.DONE``.
 Ports
 -----
 
-================== ===== ========= ======= =========================================================
-port               dir   clock     edge    description
-================== ===== ========= ======= =========================================================
-``core_clk``       in    core      west    core clock, 122.76 MHz
-``core_rst_n``     in    async     west    core reset, active low
-``smp_data[7:0]``  in    core      west    sample, I in bits 7:4 and Q in bits 3:0, two's complement
-``smp_strobe``     in    core      west    ``smp_data`` holds a sample in this cycle
-``smp_epoch``      in    core      west    with ``smp_strobe``: this sample starts a block
-``smp_armed``      out   core      west    capture is armed (``CAPTURE.ARM``)
-``host_clk``       in    host      east    host clock, 50 MHz, asynchronous to the core clock
-``host_rst_n``     in    async     east    host reset, active low
-``reg_req``        in    host      east    request, held until ``reg_ack`` rises
-``reg_write``      in    host      east    1 for a write, held with ``reg_req``
-``reg_addr[15:0]`` in    host      east    word address, held with ``reg_req``
-``reg_wdata[31:0]`` in   host      east    write data, held with ``reg_req``
-``reg_ack``        out   host      east    the request is answered; falls after ``reg_req`` falls
-``reg_err``        out   host      east    with ``reg_ack``: the request was refused
-``reg_rdata[31:0]`` out  host      east    with ``reg_ack``: read data (0 for a write or a refusal)
-``irq_done``       out   core      east    ``STATUS.DONE``
-``irq_status[3:0]`` out  core      east    ``STATUS`` bits 5:2 (edge high, edge low, short block, overrun)
-``scan_en``        in    --        south   scan shift enable
-``scan_mode``      in    --        south   test mode: memories idle, scan clocks
-``scan_in[7:0]``   in    --        south   chain inputs
-``scan_out[7:0]``  out   --        south   chain outputs (0 until the chains are stitched)
-================== ===== ========= ======= =========================================================
+==================== ===== ========= ======= =========================================================
+port                 dir   clock     edge    description
+==================== ===== ========= ======= =========================================================
+``core_clk``         in    core      west    core clock, 122.76 MHz
+``core_rst_n``       in    async     west    core reset, active low
+``smp_data[7:0]``    in    core      west    sample, I in bits 7:4 and Q in bits 3:0, two's complement
+``smp_strobe``       in    core      west    ``smp_data`` holds a sample in this cycle
+``smp_epoch``        in    core      west    with ``smp_strobe``: this sample starts a block
+``smp_armed``        out   core      west    capture is armed (``CAPTURE.ARM``)
+``host_clk``         in    host      east    host clock, 50 MHz, asynchronous to the core clock
+``host_rst_n``       in    async     east    host reset, active low
+``reg_req``          in    host      east    request, held until ``reg_ack`` rises
+``reg_write``        in    host      east    1 for a write, held with ``reg_req``
+``reg_addr[15:0]``   in    host      east    word address, held with ``reg_req``
+``reg_wdata[31:0]``  in    host      east    write data, held with ``reg_req``
+``reg_ack``          out   host      east    the request is answered; falls after ``reg_req`` falls
+``reg_err``          out   host      east    with ``reg_ack``: the request was refused
+``reg_rdata[31:0]``  out   host      east    with ``reg_ack``: read data (0 for a write or a refusal)
+``irq_done``         out   core      east    ``STATUS.DONE``
+``irq_status[3:0]``  out   core      east    ``STATUS`` bits 5:2 (edge high, edge low, short block, overrun)
+``scan_en``          in    --        south   scan shift enable
+``scan_mode``        in    --        south   test mode: memories idle, scan clocks
+``scan_in[7:0]``     in    --        south   chain inputs
+``scan_out[7:0]``    out   --        south   chain outputs (0 until the chains are stitched)
+==================== ===== ========= ======= =========================================================
 
 Every input is taken into a register before any logic, and every output
 leaves a register.
@@ -74,39 +74,38 @@ Addresses are word addresses. Reserved bits read 0 and are ignored on write.
 A read or write of an address that is not listed, a write to a read-only
 register and a read of a write-only one end with ``reg_err``.
 
-=========== ================= ====== =================================================================
-address     name              access description
-=========== ================= ====== =================================================================
-0x0000      ``ID``            R      0xCB7B0000 + 256 L + 1
-0x0001      ``CONTROL``       W      bit 0 ``START``: start an update (refusal rules below)
-0x0002      ``CAPTURE``       RW     bit 0 ``ARM``; read only: bits 3:2 half 0 state, 5:4 half 1 state
-                                     (0 empty, 1 filling, 2 complete, 3 in use), bit 6 a complete half
-                                     exists, bit 7 the newest complete half (valid with bit 6)
-0x0003      ``STATUS``        R/W1C  bit 0 ``RUNNING`` (read only), bit 1 ``DONE``, bit 2 ``OVERRUN``,
-                                     bit 3 ``SHORT_BLOCK``, bit 4 ``EDGE_LOW`` and bit 5 ``EDGE_HIGH``
-                                     (results, cleared at start); writing 1 clears bits 1 to 3;
-                                     a start leaves ``DONE`` as it is
-0x0004      ``STALL``         RW     bit 0 ``ENABLE``, bits 15:8 ``DENSITY``, bits 31:16 ``SEED``
-0x0008      ``CARR_FREQ``     RW     signed, 2^-32 cycles per sample, at sample 4,096
-0x0009      ``CARR_PHASE``    RW     2^-32 cycles, at sample 0
-0x000A      ``RATE_BASE``     RW     signed, 2^-48 cycles per sample squared
-0x000B      ``RATE_STEP``     RW     signed, 2^-48 cycles per sample squared
-0x000C      ``CODE_CHIP``     RW     bits 11:0, first chip (0 to 4,091)
-0x000D      ``CODE_FRAC``     RW     bits 23:0, chip fraction in 2^-24 chip
-0x000E      ``CODE_RATE``     RW     bits 23:0, chips per sample in 2^-24 chip (0x800000 is 1/2)
-0x000F      ``PASSES``        RW     bits 3:0 rate count NR (1 to 8), bits 11:8 first group g0,
-                                     bits 19:16 group count NG (g0 + NG at most G), bit 24 code bank
-0x0010      ``RESULT_DELAY``  R      signed, 1/256 hypothesis (1/2,048 chip), sign-extended
-0x0011      ``RESULT_DOPPLER`` R     signed, 1/256 bin, sign-extended
-0x0012      ``RESULT_RATE``   R      signed, 1/256 rate step, sign-extended
-0x0013      ``RESULT_POWER``  R      bits 23:0, power of the peak bin
-0x0014      ``RESULT_PEAK``   R      bits 4:0 bin f, bits 12:8 lane j, bits 18:16 rate index r,
-                                     bits 27:24 group g
-0x1000-     ``CODE``          RW     word ``addr[7:0]`` of code bank ``addr[8]``, bits 15:0
-0x11FF
-0x2000-     ``SURFACE``       R      surface SRAM ``addr[10]``, word ``addr[9:1]``, bits 31:0 for
-0x27FF                               ``addr[0]`` 0 and bits 63:32 for 1
-=========== ================= ====== =================================================================
+============== =================== ====== =================================================================
+address        name                access description
+============== =================== ====== =================================================================
+0x0000         ``ID``              R      0xCB7B0000 + 256 L + 1
+0x0001         ``CONTROL``         W      bit 0 ``START``: start an update (refusal rules below)
+0x0002         ``CAPTURE``         RW     bit 0 ``ARM``; read only: bits 3:2 half 0 state, 5:4 half 1 state
+                                          (0 empty, 1 filling, 2 complete, 3 in use), bit 6 a complete half
+                                          exists, bit 7 the newest complete half (valid with bit 6)
+0x0003         ``STATUS``          R/W1C  bit 0 ``RUNNING`` (read only), bit 1 ``DONE``, bit 2 ``OVERRUN``,
+                                          bit 3 ``SHORT_BLOCK``, bit 4 ``EDGE_LOW`` and bit 5 ``EDGE_HIGH``
+                                          (results, cleared at start); writing 1 clears bits 1 to 3;
+                                          a start leaves ``DONE`` as it is
+0x0004         ``STALL``           RW     bit 0 ``ENABLE``, bits 15:8 ``DENSITY``, bits 31:16 ``SEED``
+0x0008         ``CARR_FREQ``       RW     signed, 2^-32 cycles per sample, at sample 4,096
+0x0009         ``CARR_PHASE``      RW     2^-32 cycles, at sample 0
+0x000A         ``RATE_BASE``       RW     signed, 2^-48 cycles per sample squared
+0x000B         ``RATE_STEP``       RW     signed, 2^-48 cycles per sample squared
+0x000C         ``CODE_CHIP``       RW     bits 11:0, first chip (0 to 4,091)
+0x000D         ``CODE_FRAC``       RW     bits 23:0, chip fraction in 2^-24 chip
+0x000E         ``CODE_RATE``       RW     bits 23:0, chips per sample in 2^-24 chip (0x800000 is 1/2)
+0x000F         ``PASSES``          RW     bits 3:0 rate count NR (1 to 8), bits 11:8 first group g0,
+                                          bits 19:16 group count NG (g0 + NG at most G), bit 24 code bank
+0x0010         ``RESULT_DELAY``    R      signed, 1/256 hypothesis (1/2,048 chip), sign-extended
+0x0011         ``RESULT_DOPPLER``  R      signed, 1/256 bin, sign-extended
+0x0012         ``RESULT_RATE``     R      signed, 1/256 rate step, sign-extended
+0x0013         ``RESULT_POWER``    R      bits 23:0, power of the peak bin
+0x0014         ``RESULT_PEAK``     R      bits 4:0 bin f, bits 12:8 lane j, bits 18:16 rate index r,
+                                          bits 27:24 group g
+0x1000-0x11FF  ``CODE``            RW     word ``addr[7:0]`` of code bank ``addr[8]``, bits 15:0
+0x2000-0x27FF  ``SURFACE``         R      surface SRAM ``addr[10]``, word ``addr[9:1]``, bits 31:0 for
+                                          ``addr[0]`` 0 and bits 63:32 for 1
+============== =================== ====== =================================================================
 
 All registers reset to 0, but for ``ID``. The results hold until the next
 start.
@@ -114,55 +113,32 @@ start.
 Where requests meet
 -------------------
 
-================================================ ============================================================
-case                                             outcome
-================================================ ============================================================
-``START`` while an update runs                   ``reg_err``; the running update is unchanged
-``START`` with no complete half                  ``reg_err``
-``START`` with NR of 0 or over 8, NG of 0,       ``reg_err``
-g0 + NG over G, or ``CODE_CHIP`` over 4,091
-``CODE`` access to the bank of a running update  ``reg_err``; the other bank can be read and written
-``SURFACE`` read while an update runs            ``reg_err``
-``SURFACE`` write                                ``reg_err``
-register write during an update                  taken; configuration applies at the next start
-``STATUS`` write of 1 to ``DONE`` in the cycle   the set wins: ``DONE`` stays 1
-that the update completes
-epoch with no free half                          block skipped to the next epoch, ``OVERRUN`` set
-epoch while a block fills                        block discarded, ``SHORT_BLOCK`` set, new block started
-``START`` in the cycle that a half completes     the order is free: the start sees the half as complete
-                                                 or not, and either outcome above follows
-``ARM`` cleared while a block fills              the block completes
-================================================ ============================================================
-
-Resets
-------
-
-=============================== =================================================================
-event                           outcome
-=============================== =================================================================
-``core_rst_n`` low alone        Every core register returns to its reset value: the update stops,
-                                both halves are empty, results and status are cleared, and
-                                ``smp_armed``, ``irq_done`` and ``irq_status`` are 0. The SRAM
-                                contents are kept. A register request in flight ends with
-                                ``reg_err``. Such a request may still have been performed just
-                                before the reset: a register write is then undone by the reset,
-                                but a ``CODE`` write stays in its SRAM. A request is refused with
-                                ``reg_err`` until the core's ready state reaches the host side, at
-                                least 10 core cycles and 2 host cycles after ``core_rst_n`` rises.
-                                The core acts on no request until 3 cycles after it reports ready,
-                                and then only on one that it has first seen low, so a request held
-                                from before the reset is never performed.
-``host_rst_n`` low alone        The host side of the port returns to idle: ``reg_ack``,
-                                ``reg_err`` and ``reg_rdata`` are 0. The core is not affected and
-                                an update continues. A request taken before the reset is performed
-                                by the core exactly as taken, or not at all, and its answer is
-                                dropped. The port takes a new request only after 8 host cycles
-                                out of reset, so that any answer still in flight has arrived.
-access in the first cycle after The request is held by the protocol and answered normally once
-``host_rst_n`` rises            the port takes it.
-access in the first cycle after ``reg_err``, because the core is not yet ready.
-``core_rst_n`` rises
-=============================== =================================================================
+=========================================================================== =================================================================
+event                                            outcome
+================================================ =================================================================
+``core_rst_n`` low alone                         Every core register returns to its reset value: the update stops,
+                                                 both halves are empty, results and status are cleared, and
+                                                 ``smp_armed``, ``irq_done`` and ``irq_status`` are 0. The SRAM
+                                                 contents are kept. A register request in flight ends with
+                                                 ``reg_err``. Such a request may still have been performed just
+                                                 before the reset: a register write is then undone by the reset,
+                                                 but a ``CODE`` write stays in its SRAM. A request is refused with
+                                                 ``reg_err`` until the core's ready state reaches the host side, at
+                                                 least 10 core cycles and 2 host cycles after ``core_rst_n`` rises.
+                                                 The core acts on no request until 3 cycles after it reports ready,
+                                                 and then only on one that it has first seen low, so a request held
+                                                 from before the reset is never performed.
+``host_rst_n`` low alone                         The host side of the port returns to idle: ``reg_ack``,
+                                                 ``reg_err`` and ``reg_rdata`` are 0. The core is not affected and
+                                                 an update continues. A request taken before the reset is performed
+                                                 by the core exactly as taken, or not at all, and its answer is
+                                                 dropped. The port takes a new request only after 8 host cycles
+                                                 out of reset, so that any answer still in flight has arrived.
+request raised as ``host_rst_n`` rises           A request raised in the first host cycle after the reset is held
+                                                 by the protocol and answered normally once the port takes it.
+request raised as ``core_rst_n`` rises           A request raised in the first host cycle after the reset ends
+                                                 with ``reg_err``, because the core is not yet ready.
+================================================ =================================================================
 
 While the core is in reset, strobes are ignored and no block is captured. While
 the host side is in reset, ``reg_req`` is ignored.

@@ -74,6 +74,8 @@ sample in runs of four, and two neighbouring hypotheses usually give equal
 powers. To keep the interpolation's neighbours distinct, the delay groups are
 interleaved: lane j (0 to L - 1) of group g carries hypothesis
 
+::
+
     d = G j + g
 
 so the lanes of one pass lie G/8 chip apart (half a chip at L = 12) and span
@@ -110,11 +112,15 @@ The carrier registers (interface guide) are copied at start: ``CARR_FREQ``
 ``RATE_BASE`` and ``RATE_STEP`` (signed 32 bits, in 2^-48 cycles per sample
 squared). For rate index r the pass uses
 
+::
+
     s = RATE_BASE + r RATE_STEP
     F(0) = (CARR_FREQ << 16) - (s << 12)          (48 bits, wraps)
     PH(0) = CARR_PHASE                             (32 bits, wraps)
 
 and for each sample i of the pass
+
+::
 
     a = PH(i) >> 24                                (table address, 0 to 255)
     PH(i + 1) = (PH(i) + (F(i) >> 16)) mod 2^32
@@ -131,6 +137,8 @@ Wipe-off
 The 8-bit table holds ``COS(a) = floor(127 cos(2 pi a / 256) + 0.5)`` and
 ``SIN(a) = COS((a - 64) mod 256)``. With the stored sample (I, Q):
 
+::
+
     x = I COS(a) + Q SIN(a)
     y = Q COS(a) - I SIN(a)
     wI = sat(-64, 63, (x + 16) >> 5)
@@ -146,11 +154,15 @@ Code replica
 Chip c (0 to 4,091) of code bank b is bit ``c mod 16`` of word ``c div 16`` of
 ``u_code_ram<b>``. The code NCO phase, in 2^-24 chip, is
 
+::
+
     CP(i) = (CODE_CHIP 2^24 + CODE_FRAC + i CODE_RATE) mod (4092 2^24)
 
 with ``CODE_CHIP`` (0 to 4,091), ``CODE_FRAC`` and ``CODE_RATE`` (24-bit
 fractions) copied at start. Lane k of group g uses hypothesis
 ``d = G (k - 1) + g`` and for sample i the chip
+
+::
 
     chip(k, i) = floor((CP(i) + d 2^21) / 2^24) mod 4092
 
@@ -188,6 +200,8 @@ stage 4 multiplies by -j with a swap.
 Stage t (1 to 5) works on blocks of ``2 h`` values, ``h = 16 >> (t - 1)``. For
 position p (0 to h - 1) of a block with inputs a = x(p) and b = x(p + h):
 
+::
+
     top(p) = H(a + b)
     bottom(p) = M(H(a - b), e)        with e = p 2^(t-1), a power of W = exp(-j 2 pi / 32)
 
@@ -195,6 +209,8 @@ where ``H(z) = sat16((z + 1) >> 1)`` on each part (halved and rounded half
 up; only a difference of 65,535 needs the saturation, which lane sums never
 reach). The top values form the first half of the block passed to the
 next stage and the bottom values the second half. The twiddle multiply is
+
+::
 
     M(z, 0) = z
     M(z, e) = (sat16((zr wr - zi wi + 1024) >> 11), sat16((zr wi + zi wr + 1024) >> 11))
@@ -207,6 +223,8 @@ of the sums divided by 32, within the rounding above.
 
 The pipeline's bins leave the last stage in the order
 
+::
+
     0 16 8 24 4 20 12 28 2 18 10 26 6 22 14 30 3 19 11 27 7 23 15 31 1 17 9 25 5 21 13 29
 
 which differs from plain bit reversal because stage 2 returns the second
@@ -215,12 +233,16 @@ multiplier is busy in every cycle. Bins f and f + 16 leave back to back, and
 the FFT writes each pair in place: output word u (0 to 15) of lane k holds
 ``X(phi(u))`` in bits [31:0] and ``X(phi(u) + 16)`` in bits [63:32], with
 
+::
+
     phi(u) = bitrev4(u xor (4 (u div 8)))
 
 Powers
 ~~~~~~
 
 The power of a bin is formed from the upper 12 bits of each part:
+
+::
 
     P = (re >> 4)^2 + (im >> 4)^2                 (unsigned, at most 2^23)
 
@@ -255,6 +277,8 @@ Interpolation
 For each axis with neighbours (Pm, P0, Pp) the offset, in 1/256 of that axis's
 step, is
 
+::
+
     N = Pm - Pp
     D = Pm - 2 P0 + Pp
     off = 0                                     if D >= 0
@@ -277,6 +301,8 @@ The winning candidate has group g, rate index r, lane k (j = k - 1) and bin f.
 Its hypothesis is ``d = G j + g``. The run of hypotheses that select the same
 chips as d is found from the middle-of-block code phase
 ``e = (CP(4096) >> 21) mod 8``, in eighths of a chip:
+
+::
 
     c2 = 8 floor((e + d) / 4) - 2 e + 3          (twice the run's centre)
     RESULT_DELAY = 128 c2 + G off_delay          (1/256 hypothesis, 1/2,048 chip)
@@ -328,14 +354,14 @@ to the next one.
 Memories
 --------
 
-=================================== ================================== ======================================
-instance                            macro                              use
-=================================== ================================== ======================================
-``u_sample_ram0`` .. ``u_sample_ram3`` RM_IHPSG13_1P_512x64_c2_bm_bist  half 0 is RAMs 0 and 1, half 1 RAMs 2 and 3
-``u_code_ram0``, ``u_code_ram1``    RM_IHPSG13_1P_256x16_c2_bm_bist    4,092 chips each; one is loaded while
-                                                                       an update reads the other
-``u_surface_ram0``, ``u_surface_ram1`` RM_IHPSG13_1P_512x64_c2_bm_bist  four pass slots, two in each
-=================================== ================================== ======================================
+========================================== ================================ ==========================================
+instance                                   macro                            use
+========================================== ================================ ==========================================
+``u_sample_ram0`` to ``u_sample_ram3``     RM_IHPSG13_1P_512x64_c2_bm_bist  half 0 is RAMs 0 and 1, half 1 RAMs 2 and 3
+``u_code_ram0``, ``u_code_ram1``           RM_IHPSG13_1P_256x16_c2_bm_bist  4,092 chips each; one is loaded while an
+                                                                            update reads the other
+``u_surface_ram0``, ``u_surface_ram1``     RM_IHPSG13_1P_512x64_c2_bm_bist  four pass slots, two in each
+========================================== ================================ ==========================================
 
 Each macro stands behind a wrapper (``cubeb_sram_512x64``,
 ``cubeb_sram_256x16``). The BIST inputs are tied inactive and ``A_DLY`` is tied
@@ -383,18 +409,18 @@ six 512x64 macros are 784.48 x 191.34 um and the two 256x16 macros 236.8 x
 
 ::
 
-  +------------------------------------------------------------------+
-  | u_sample_ram0 (pins S)    u_sample_ram1 (pins S)    u_code_ram0   |
-  |  capture ------ sample channel, read and write registers -------- |
-  | u_sample_ram2 (pins N)    u_sample_ram3 (pins N)    u_code_ram1   |
-W |                                                  replay, wipe-off | E
-  |   (capture pins)        lane array          sequencer    regport  |
-  |                                                                   |
-  |              FFT        peak search, interpolation                |
-  |  ------ surface channel, read and write registers -------------- |
-  | u_surface_ram0 (pins N)   u_surface_ram1 (pins N)                 |
-  +------------------------------------------------------------------+
-                             scan pins (south)
+    +------------------------------------------------------------------+
+    | u_sample_ram0 (pins S)    u_sample_ram1 (pins S)    u_code_ram0   |
+    |  capture ------ sample channel, read and write registers -------- |
+    | u_sample_ram2 (pins N)    u_sample_ram3 (pins N)    u_code_ram1   |
+  W |                                                  replay, wipe-off | E
+    |   (capture pins)        lane array          sequencer    regport  |
+    |                                                                   |
+    |              FFT        peak search, interpolation                |
+    |  ------ surface channel, read and write registers -------------- |
+    | u_surface_ram0 (pins N)   u_surface_ram1 (pins N)                 |
+    +------------------------------------------------------------------+
+                               scan pins (south)
 
 The two sample halves face each other across a channel of about 100 um, with
 capture at its west end beside the ``smp_`` pins and replay at its east end
