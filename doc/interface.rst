@@ -113,7 +113,29 @@ start.
 Where requests meet
 -------------------
 
-=========================================================================== =================================================================
+========================================================== ===========================================================
+case                                                       outcome
+========================================================== ===========================================================
+``START`` while an update runs                             ``reg_err``; the running update is unchanged
+``START`` with no complete half                            ``reg_err``
+``START`` with NR 0 or over 8, NG 0, or g0 + NG over G     ``reg_err``
+``START`` with ``CODE_CHIP`` over 4,091                    ``reg_err``
+``CODE`` access to the bank of a running update            ``reg_err``; the other bank can be read and written
+``SURFACE`` read while an update runs                      ``reg_err``
+``SURFACE`` write                                          ``reg_err``
+register write during an update                            taken; configuration applies at the next start
+write of 1 to ``DONE`` in the cycle the update completes   the set wins: ``DONE`` stays 1
+epoch with no free half                                    block skipped to the next epoch, ``OVERRUN`` set
+epoch while a block fills                                  block discarded, ``SHORT_BLOCK`` set, new block started
+``START`` in the cycle that a half completes               the order is free: the start sees the half as complete
+                                                           or not, and either outcome above follows
+``ARM`` cleared while a block fills                        the block completes
+========================================================== ===========================================================
+
+Resets
+------
+
+================================================ =================================================================
 event                                            outcome
 ================================================ =================================================================
 ``core_rst_n`` low alone                         Every core register returns to its reset value: the update stops,
