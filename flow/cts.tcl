@@ -24,6 +24,23 @@ if {[info exists ::env(PNR_SETUP_TCL)]} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 
+# Give each data input its own buffer, and keep it through the repairs, which
+# otherwise take out port buffers that gain no time. Constant inputs and the
+# clocks are left as they are.
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk host_clk scan_mode}} continue
+    set net [[$block findBTerm $name] getNet]
+    set loads [$net getITerms]
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+        set_dont_touch [get_cells [$first getName]]
+        continue
+    }
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer]
+    puts "Buffered input $name"
+}
+
 # Take the memories off the core clock, so that the register tree is built alone.
 # They join it further up once it stands.
 set core_net [$block findNet core_clk]
