@@ -33,7 +33,8 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place cts grt route finish skew outline routed-picture congestion-picture step timing congestion picture ci-flow ci-checks \
+.PHONY: all synth floorplan place cts grt route finish skew outline routed-picture congestion-picture views \
+  step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check eqcheck early ci unit bench
 
 all: place timing
@@ -97,6 +98,18 @@ skew:
 	    > $(REPORTS)/skew_$$corner.rpt 2>&1 || exit 1; \
 	  grep -E '^(core|host)_clk' $(REPORTS)/skew_$$corner.rpt || exit 1; \
 	done
+
+# Write the hand-off views of the routed design
+VIEW_DIR := $(PROJECT)/build/views
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/cubeb_trk.gds
+	@for corner in slow fast; do \
+	  echo "Writing the $$corner views"; \
+	  VIEW_ODB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PINNED) $(PNR_CMD) flow/views.tcl \
+	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEW_DIR)
 
 # Time each mode at the slow corner on the placed design
 TIMING_ODB ?= $(RESULTS)/3_place.odb
