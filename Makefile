@@ -34,7 +34,7 @@ export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place cts grt route finish skew outline routed-picture congestion-picture views \
-  step timing congestion picture ci-flow ci-checks \
+  signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check eqcheck early ci unit bench
 
 all: place timing
@@ -110,6 +110,27 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEW_DIR)
+
+# Rebuild from the RTL to the GDS, then run the sign-off and the project's own
+# checks. Every step runs, and any failure fails the target at the end.
+SIGNOFF_OUT := build/signoff/full
+signoff:
+	$(MAKE) --no-print-directory synth floorplan place cts grt route finish
+	@status=0; \
+	for target in final-checks fourstate scan-shift signoff-run; do \
+	  echo "Running make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
+	done; \
+	python3 scripts/signoff_figures.py $(SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
+	exit $$status
+
+# Check the floorplan and the scan chains on the final layout
+final-checks:
+	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/6_final.odb
+
+signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk.toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # Time each mode at the slow corner on the placed design
 TIMING_ODB ?= $(RESULTS)/3_place.odb

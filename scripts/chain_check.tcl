@@ -11,23 +11,28 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 puts "Checking the scan chains of $::env(CHECK_ODB)"
 
-# Find the scan inputs and ports that a net reaches through buffers
+# Find the scan inputs and ports that a net reaches through buffers, delay cells
+# and the inverter pairs that repair puts in, with the parity of the inverters
 proc reached {net} {
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm X] getNet]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             } elseif {$pin eq "SCD"} {
-                lappend found [list flop $inst]
+                lappend found [list flop $inst $inverted]
             }
         }
     }
@@ -78,7 +83,11 @@ for {set index 0} {$index < 8} {incr index} {
             set broken "[llength $next] scan loads after [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]"
             break
         }
-        lassign [lindex $next 0] kind object
+        lassign [lindex $next 0] kind object inverted
+        if {$inverted} {
+            set broken "an odd number of inverters after [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]"
+            break
+        }
         if {$kind eq "port"} {
             if {$object ne "scan_out\[$index\]"} { set broken "ends on $object" }
             break
