@@ -208,6 +208,9 @@ early:
 # Four-state reset run of the control outputs
 include tools/fourstate/fourstate.mk
 
+# Scan shift simulation of the stitched netlist
+-include scripts/scan_shift/scan_shift.mk
+
 # Model, unit tests and the top-level smoke test
 unit:
 	python3 model/test_model.py
