@@ -1161,7 +1161,22 @@ package cubeb_trk_bench_pkg;
       repeat (4) @(negedge bus.core_clk);
       check_capture("after an epoch with ARM clear");
       check_status("after an epoch with ARM clear");
-      note("ARM cleared during a block: the block completed, later epochs ignored");
+
+      // an epoch still cuts short a block that fills with ARM clear, and starts none
+      arm();
+      feed_start(BLOCK, 2, 2, 1, SOURCE_NOISE);
+      while (fill_count <= 1000) poll_cycles(16);
+      write_register(ADDR_CAPTURE, 32'h0);
+      feeder_stop = 1;
+      wait (!bus.feeder_busy);
+      feeder_stop = 0;
+      feed(200, 1, 1, 1, SOURCE_NOISE);
+      repeat (4) @(negedge bus.core_clk);
+      check_capture("after an epoch cut a block filling with ARM clear");
+      check_status("after an epoch cut a block filling with ARM clear");
+      write_register(ADDR_STATUS, 32'h8);
+      check_status("after SHORT_BLOCK was cleared");
+      note("ARM cleared during a block: the block completed, later epochs cut a block or were ignored");
     endtask
 
     // code banks: the running bank is refused, the other one is open

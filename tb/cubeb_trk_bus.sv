@@ -49,7 +49,7 @@ interface cubeb_trk_bus;
   bit feeder_busy = 0;
 
   function automatic void rule_broken(string reason);
-    $display("BENCH FAIL: %s (at %0t ps, core cycle %0d)", reason, $time, core_cycle);
+    $display("BENCH FAIL: %s (at %.3f us, core cycle %0d)", reason, $realtime / 1us, core_cycle);
     $error("%s", reason);
     $finish;
   endfunction
