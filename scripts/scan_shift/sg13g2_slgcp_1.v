@@ -1,0 +1,14 @@
+// Clock gate with test enable
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE, CLK, SCE;
+
+  reg enable;
+
+  // Open the latch while the clock is low
+  always @(*)
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
