@@ -49,6 +49,8 @@
   "bench": {
     "top": "cubeb_trk_tb",
     "files": [
+      "tb/cubeb_trk_bus.sv",
+      "tb/cubeb_trk_bench.sv",
       "tb/cubeb_trk_tb.sv"
     ],
     "inc": [],
@@ -58,7 +60,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=short"
+      "+test=short",
+      "+test=stall +case=rate +density=30 +seed=1",
+      "+test=stall +case=groups +density=128 +seed=2",
+      "+test=stall +density=250 +seed=3",
+      "+test=workload",
+      "+test=resets +seed=4",
+      "+test=errors +seed=5",
+      "+test=overrun +seed=6",
+      "+test=edges",
+      "+test=cases +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

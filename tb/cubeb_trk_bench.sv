@@ -508,7 +508,7 @@ package cubeb_trk_bench_pkg;
 
     // updates
 
-    longint start_ack_cycle = 0;
+    longint start_request_cycle = 0;
     longint update_cycles = 0;
     longint stalled_work = 0;
     longint longest_update = 0;
@@ -519,8 +519,10 @@ package cubeb_trk_bench_pkg;
     task start_update(string what);
       logic [31:0] data;
       bit refused;
+      // Count from the request, not the acknowledge, so that the figure
+      // bounds the update from above: the core accepts the start in between.
       access(1, ADDR_CONTROL, 32'h1, data, refused);
-      start_ack_cycle = bus.ack_rise_cycle;
+      start_request_cycle = bus.req_rise_cycle;
       check(!refused, {"START refused: ", what});
       bus.start_pending = 1;
       model_start();
@@ -561,7 +563,7 @@ package cubeb_trk_bench_pkg;
       bus.done_expected = 1;
       model_finish();
 
-      update_cycles = bus.done_rise_cycle - start_ack_cycle;
+      update_cycles = bus.done_rise_cycle - start_request_cycle;
       bound = longint'(passes) * PASS_CYCLES + (inject == "bound" ? 0 : DRAIN_ALLOWANCE);
       if (stall_density == 0) begin
         note($sformatf("update done: %s, %0d core cycles for %0d passes", what, update_cycles, passes));

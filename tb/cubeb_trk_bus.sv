@@ -25,12 +25,15 @@ interface cubeb_trk_bus;
   // cycle counts and edge times
   longint core_cycle = 0;
   longint host_cycle = 0;
+  longint req_rise_cycle = 0;
   longint ack_rise_cycle = 0;
   longint ack_rise_host = 0;
   longint done_rise_cycle = 0;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge host_clk) host_cycle <= host_cycle + 1;
+
+  always @(posedge reg_req) req_rise_cycle = core_cycle;
 
   always @(posedge reg_ack) begin
     ack_rise_cycle = core_cycle;
