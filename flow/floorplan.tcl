@@ -60,8 +60,12 @@ put $sample0 $left [expr {$top - $big_height}] R0
 put $sample1 $second [expr {$top - $big_height}] R0
 put $code0 [expr {$right - $small_width}] [expr {$top - $small_height}] R0
 
-# Place the second row across the sample channel, pins facing north
-set channel_bottom [expr {$top - $big_height - $channel}]
+# Place the second row across the sample channel, pins facing north. Its top
+# edge goes 1 um below a row boundary, because an edge 0.26 um below one left the
+# rail of the fill cells above 0.20 um from the memories' Metal1 (M1.e, 0.22 um).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set channel_bottom [expr {$top - $big_height - $channel + 1.0}]
+set channel_bottom [expr {$bottom + floor(($channel_bottom - $bottom) / $row_height) * $row_height - 1.0}]
 put $sample2 $left [expr {$channel_bottom - $big_height}] MX
 put $sample3 $second [expr {$channel_bottom - $big_height}] MX
 put $code1 [expr {$right - $small_width}] [expr {$channel_bottom - $small_height}] MX
