@@ -839,7 +839,7 @@ package cubeb_trk_bench_pkg;
     endtask
 
     // host reset around a request: the core performs it exactly as taken or not at all
-    task host_reset_trial(int trial);
+    task host_reset_trial(int trial, int fixed_delay = -1, int fixed_offset_ps = -1);
       logic [31:0] old_frequency;
       logic [31:0] new_frequency;
       logic [31:0] phase;
@@ -863,9 +863,9 @@ package cubeb_trk_bench_pkg;
       bus.reg_write = variant != 1;
       bus.reg_addr = variant != 1 ? ADDR_CARR_FREQ : ADDR_ID;
       bus.reg_wdata = new_frequency;
-      delay = random_range(0, 10);
+      delay = fixed_delay >= 0 ? fixed_delay : random_range(0, 10);
       for (cycles = 0; cycles < delay && bus.reg_ack !== 1'b1; cycles++) @(negedge bus.host_clk);
-      #(random_range(0, 19999) * 1ps);
+      #((fixed_offset_ps >= 0 ? fixed_offset_ps : random_range(0, 19999)) * 1ps);
       bus.host_reset_window = 1;
       bus.host_rst_n = 0;
 
@@ -986,6 +986,10 @@ package cubeb_trk_bench_pkg;
 
       // host resets do not touch the running update
       for (int trial = 0; trial < 9; trial++) host_reset_trial(trial);
+
+      // Hit the few nanoseconds after the port forwards a write, while the
+      // request is still in the core's synchroniser and the bus already moves.
+      for (int offset = 0; offset < 24; offset++) host_reset_trial(0, 1, 13200 + 280 * offset);
       check_status("after host resets");
       check_capture("after host resets");
       wait_done("short after host resets");
