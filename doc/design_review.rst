@@ -25,13 +25,13 @@ First reading
    * - R1
      - FFT stage 2 shares the multiplier with stage 1. A 3-cycle pipelined multiplier makes stage 2's products and plain values collide at stage 3 three times in each frame, and stage 4's 2-deep loop cannot hold the multiplier.
      - high
-     - The schedule of the multipath delay-feedback processor (section IV): stage 1 multiplies in cycles 16 to 31, stage 2 in cycles 0 to 15 with its second half's product forwarded. Latency is absorbed only in the loops of stages 1 and 3; stage 2's plain values pass a matching register chain; stage 4 rotates by -j with a swap.
+     - The schedule of "Design of a Multipath Delay Feedback (MDF) FFT processor for OFDM" (section IV): stage 1 multiplies in cycles 16 to 31, stage 2 in cycles 0 to 15 with its second half's product forwarded. Latency is absorbed only in the loops of stages 1 and 3; stage 2's plain values pass a matching register chain; stage 4 rotates by -j with a swap.
      - Model FFT against a plain DFT (model/test_model.py); RTL FFT against the model over back-to-back random and full-scale frames (tests/fft); bench surface probes
    * - R2
      - A twiddle multiply of one stage leaves 6.8 ns of multiply in one cycle: (0.45 + 6.8) x 1.05 = 7.61 ns against 7.55 ns.
      - high
      - The multiply is cut at the carry-save boundary: two rows after the first stage, merge, carry-propagate add and rounding in the second.
-     - Placed slow-corner timing with the multiplier paths listed (runs/)
+     - Placed slow-corner timing (runs place-1 to place-3: no multiplier path among the worst), then sign-off slack
    * - R3
      - Delay interpolation at the window edge: a guard lane above P0 gives an offset of -6.5 steps, and a ramp gives a zero denominator.
      - high
@@ -72,24 +72,24 @@ Second reading
      - covered by
    * - S1
      - At two samples for each chip, hypotheses 1/8 chip apart select the same chips in runs of four, so neighbouring lanes of one pass hold equal sums. The search keeps the first of equal powers, and the offset is +1/2 whatever the true delay.
-     - high d ( t t f
-     - Delay groups are interleaved (lane j of group g has = G j + g), so a pass's lanes are G/8 chip apart    b half a chip at L = 12), both guard lanes lie outside ` he window, and the reported delay is referred to he centre of the run of equal hypotheses, found rom the middle-of-block code phase.
-     - Model test of a signal with known delay; ench runs ``test=short`` and `test=groups`` check RESULT_DELAY exactly
+     - high
+     - Delay groups are interleaved (lane j of group g has d = G j + g), so the lanes of one pass are G/8 chip apart (half a chip at L = 12) and both guard lanes lie outside the window. The reported delay is referred to the centre of the run of equal hypotheses, found from the middle-of-block code phase.
+     - Model test of a signal with known delay; bench runs ``test=short`` and ``test=cases`` (case ``groups``) check RESULT_DELAY exactly
    * - S2
      - Rate hypotheses pivot at the block start, so a rate step also moves the mean frequency by half a bin, and the rate offset measures Doppler error (+0.44 step where it should be 0).
-     - high r 4 s
-     - Each pass starts at ``CARR_FREQ - 4096 s``, so every ate has the frequency ``CARR_FREQ`` at sample        ` ,096, and the reported Doppler refers to that ample.
-     - Model test of the pivot; bench run `test=rate``
+     - high
+     - Each pass starts at ``CARR_FREQ - 4096 s``, so every rate has the frequency ``CARR_FREQ`` at sample 4,096, and the reported Doppler refers to that sample.
+     - Model test of the pivot; bench runs ``test=stall`` and ``test=cases`` (case ``rate``)
    * - S3
-     - A write interrupted by a one-cycle core reset is reported as failed but still performed, because the host may miss the reset and the core later sees the held request as new; a late acknowledge can complete the next request with old data.
-     - medium a i h w
-     - The core's ready state stays low for 8 core cycles fter its reset releases, so the host cannot miss     p t; after reset the core acts only on a request it as first seen low; no new request is forwarded hile the core acknowledge is high.
-     - Port unit test (core reset pulse during a ending write); bench run ``test=resets``
+     - A write interrupted by a one-cycle core reset is reported as failed but still performed, because the host may miss the reset and the core later sees the held request as new. A late acknowledge can complete the next request with old data.
+     - medium
+     - The core's ready state stays low for 8 core cycles after its reset releases, so the host cannot miss it. The core acts on no request until 3 cycles after it reports ready, and then only on one it has first seen low. No new request is forwarded while the core acknowledge is high. A request that the core took just before the reset still ends with ``reg_err``, which the interface guide states.
+     - Port unit test (a one-cycle core reset during a pending write); bench run ``test=resets``
    * - S4
      - A host reset during a request lets the core sample address and data while the bus master resets them, performing a write that nobody requested.
-     - medium r r a c
-     - Address, write flag and data are captured with the equest in host registers that no reset clears, and   r eloaded only when the previous request and           b cknowledge have both ended; the host port waits 8 ycles after its reset before taking a request.
-     - Port unit test (host reset while the equest is in the core's synchroniser); ench run ``test=resets``
+     - medium
+     - Address, write flag and data are captured with the request in host registers that no reset clears, and reloaded only when the previous request and acknowledge have both ended. The host port waits 8 cycles after its reset before taking a request.
+     - Port unit test (host reset while the request is in the core's synchroniser); bench run ``test=resets``, whose sweep of host resets over that window catches a mutant that lets the held data follow the bus
 
 Points that were recomputed and found to hold: the surface slots (224 words at
 L = 12, two to each SRAM, none rewritten while still read), the SRAM sharing
