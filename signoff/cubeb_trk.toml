@@ -1,4 +1,4 @@
-include = "signoff/cubeb_trk.limits.toml"
+include = ["signoff/cubeb_trk.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
