@@ -54,8 +54,11 @@ Power
 
 The macro's supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps, 2.2 um
 wide on a 75.6 um pitch, running across the whole core. Connect the chip's
-TopMetal2 straps to them with vias at every crossing, because the static drop
-inside the macro was measured with the supply fed at those crossings. The
+TopMetal2 straps to them with vias at every crossing. The static drop inside
+the macro was measured with the supply fed only where chip straps 300 um apart
+for each rail, the two rails 150 um apart, would cross the macro's straps
+(signoff/power_sources.toml), so a chip grid at that pitch or finer sees the
+measured drop or less. The
 requirements allow 3% of the supply for static drop on each rail. That limit
 covers the macro and the chip grid together, since their drops add, so the
 chip grid must keep its own share of the drop to the macro's pins within what
