@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Slacks are at the
-slow corner with 5% derates, the locked uncertainties and ideal clocks, from
-``make timing`` (worst of func, shift and capture). Overflow is from a global
-route of the placed design (``make congestion``). No run is routed yet, so no
-DRC count exists.
+Each run that decided something has a record in this folder. Up to run place-3,
+slacks are at the slow corner with 5% derates, the locked uncertainties and
+ideal clocks, from ``make timing`` (worst of func, shift and capture), and
+overflow is from a global route of the placed design (``make congestion``).
+Run cts-1 gives the flow's own figures after the tree, at both corners on
+placement wires with the layout constraints. The sign-off runs give sign-off's
+worst setup and hold over all modes and corners on extracted wires, and its
+count of design rule markers.
 
 ================== ===================== ========= ========= ========= ========== ===== ==============
 run                stage reached         WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
@@ -17,10 +20,17 @@ place-1, first try floorplan             --        --        --        --       
 place-1            detailed placement    +0.509    0.000     -0.478    0          --    1,546,560
 place-2            detailed placement    +0.510    0.000     -0.499    0          --    1,544,966
 place-3, chains    detailed placement    +0.510    0.000     -0.482    5 edges    --    1,545,195
+cts-1              clock trees, repair   +0.73     0.000     +0.04     --         --    1,566,837
+route-1            GDS                   --        --        --        0          0 r   1,570,461
+signoff-1          sign-off of route-1   +0.761    0.000     +0.060    0          3     1,570,461
+outline-1          GDS, frozen outline   --        --        --        0          0 r   --
+route-2            GDS, frozen outline   --        --        --        0          0 r   1,572,894
+signoff-2          sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
-Slacks marked e are synthesis estimates of the layout. Areas include the eight
-SRAMs (956,869 um2).
+Slacks marked e are synthesis estimates of the layout. DRC counts marked r are
+the router's own, which does not see the memories' drawn metal. Areas include
+the eight SRAMs (956,869 um2) and leave fill out.
 
 Records:
 
@@ -33,3 +43,10 @@ Records:
 * ``eqcheck.rst``: the equivalence job, and a bad netlist failing it.
 * ``flow-check.rst``: the flow check failing on a constraint that names nothing.
 * ``place-3.rst``: placement with the scan chains stitched, the chain check and the picture.
+* ``cts-1.rst``: the clock trees with the memories clocked early, their arrivals and the repair after them.
+* ``route-1.rst``: global routing without overflow, detailed routing and the chain check on inverter pairs.
+* ``signoff-1.rst``: the first whole sign-off, its failures and the plan for each.
+* ``outline-1.rst``: the outline sized at RTL freeze.
+* ``route-2.rst``: the flow on the frozen outline, the memory row against M1.e, and the pictures.
+* ``signoff-2.rst``: the whole sign-off of the frozen outline.
+* ``signoff.csv``: the figures of run signoff-2, written by ``signoff run --record``.
