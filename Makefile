@@ -33,7 +33,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place cts grt route finish skew outline routed-picture congestion-picture views \
+.PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check eqcheck early ci unit bench
 
@@ -85,6 +85,16 @@ grt:
 
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair the routed design in place on extracted wires, keeping the route before
+# it, then write the final views again with make finish
+eco:
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
 # Write the final database, DEF and netlist, then merge the GDS
 finish:
