@@ -26,6 +26,7 @@ signoff-1          sign-off of route-1   +0.761    0.000     +0.060    0        
 outline-1          GDS, frozen outline   --        --        --        0          0 r   --
 route-2            GDS, frozen outline   --        --        --        0          0 r   1,572,894
 signoff-2          sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
+eco-1, variant     repair on routes      +0.73     0.000     +0.07     --         0 r   --
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout. DRC counts marked r are
@@ -49,4 +50,5 @@ Records:
 * ``outline-1.rst``: the outline sized at RTL freeze.
 * ``route-2.rst``: the flow on the frozen outline, the memory row against M1.e, and the pictures.
 * ``signoff-2.rst``: the whole sign-off of the frozen outline.
+* ``eco-1.rst``: the repair stage on the routed design, tried on a copy.
 * ``signoff.csv``: the figures of run signoff-2, written by ``signoff run --record``.
