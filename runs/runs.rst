@@ -27,6 +27,7 @@ outline-1          GDS, frozen outline   --        --        --        0        
 route-2            GDS, frozen outline   --        --        --        0          0 r   1,572,894
 signoff-2          sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
 eco-1, variant     repair on routes      +0.73     0.000     +0.07     --         0 r   --
+signoff-3          make signoff, PASS    +0.726    0.000     +0.050    0          0     1,572,894
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout. DRC counts marked r are
@@ -51,4 +52,5 @@ Records:
 * ``route-2.rst``: the flow on the frozen outline, the memory row against M1.e, and the pictures.
 * ``signoff-2.rst``: the whole sign-off of the frozen outline.
 * ``eco-1.rst``: the repair stage on the routed design, tried on a copy.
+* ``signoff-3.rst``: ``make signoff`` from a rebuild, signed off.
 * ``signoff.csv``: the figures of run signoff-2, written by ``signoff run --record``.
