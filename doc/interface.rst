@@ -107,8 +107,9 @@ address        name                access description
                                           ``addr[0]`` 0 and bits 63:32 for 1
 ============== =================== ====== =================================================================
 
-All registers reset to 0, but for ``ID``. The results hold until the next
-start.
+Every stored register resets to 0. ``ID`` is a constant, and the read-only
+bits of ``CAPTURE`` show the halves, so ``CAPTURE`` reads 0x80 after reset (bit
+7 has no meaning while bit 6 is 0). The results hold until the next start.
 
 Where requests meet
 -------------------
