@@ -35,7 +35,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
-  floorplan-check chain-check eqcheck early ci unit bench
+  floorplan-check chain-check equivalence early ci unit bench
 
 all: place timing
 
@@ -208,7 +208,7 @@ ci-checks:
 	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Check the last netlist of CI against the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Check constraints and taps before routing
 EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
@@ -234,4 +234,4 @@ unit:
 bench:
 	signoff run signoff/cubeb_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench unit ci-flow eqcheck early fourstate
+ci: bench unit ci-flow equivalence early fourstate

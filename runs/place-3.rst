@@ -27,7 +27,7 @@ Scan chains
 
 Chains 0 to 6 hold 736 or 737 core flops each and chain 7 the 144 host flops.
 No chain ends on a synchroniser's first stage. The netlist of global placement is
-still equal to the RTL with ``scan_en`` held at 0 (``make eqcheck``, 8 s).
+still equal to the RTL with ``scan_en`` held at 0 (``make equivalence``, 8 s).
 
 To see the check fail, one link of chain 7 was cut in a copy of the database::
 

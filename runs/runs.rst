@@ -42,7 +42,7 @@ Records:
 * ``place-1.rst``: the first full-size placement, its worst paths, congestion and picture.
 * ``crossing-hold.rst``: crossing waivers that reached inside one clock.
 * ``floorplan-check.rst``: the floorplan check failing on a turned memory.
-* ``eqcheck.rst``: the equivalence job, and a bad netlist failing it.
+* ``equivalence.rst``: the equivalence job, and a bad netlist failing it.
 * ``flow-check.rst``: the flow check failing on a constraint that names nothing.
 * ``place-3.rst``: placement with the scan chains stitched, the chain check and the picture.
 * ``cts-1.rst``: the clock trees with the memories clocked early, their arrivals and the repair after them.

@@ -1,7 +1,7 @@
 Equivalence of the placed netlist
 =================================
 
-``make eqcheck`` compares the netlist of global placement (run place-2, L = 12,
+``make equivalence`` compares the netlist of global placement (run place-2, L = 12,
 scan flops swapped in) with the RTL. The job went through three forms before a
 proof came out.
 
