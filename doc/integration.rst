@@ -68,12 +68,12 @@ the macro's measured drop leaves over. The memories' own supplies (``VDD!``,
 Clocks and resets
 -----------------
 
-``core_clk`` (8.146 ns) and ``host_clk`` (20 ns) are asynchronous to each other.
-Drive each from the chip's clock tree with the port budgets of the macro's
-constraints. The macro's own core tree adds about 1.7 ns of insertion delay at
-the slow corner and 0.8 ns at the fast one, and the registers on port paths are
-clocked within 0.1 ns of the mean arrival, so the port budgets hold against the
-mean arrival that the views state.
+``core_clk`` (8.146 ns) and ``host_clk`` (20 ns) are asynchronous to each
+other. Drive each from the chip's clock tree with the port budgets of the
+macro's constraints. The macro's own core tree adds about 1.7 ns of insertion
+delay at the slow corner and 0.8 ns at the fast one, and the registers on port
+paths are clocked within 0.11 ns of the mean arrival (run signoff-2), so the
+port budgets hold against the mean arrival that the views state.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchroniser inside the macro, so you can release them at
