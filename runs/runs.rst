@@ -28,6 +28,9 @@ route-2            GDS, frozen outline   --        --        --        0        
 signoff-2          sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
 eco-1, variant     repair on routes      +0.73     0.000     +0.07     --         0 r   --
 signoff-3          make signoff, PASS    +0.726    0.000     +0.050    0          0     1,572,894
+bench-1            bench, mutants        --        --        --        --         --    --
+bench-2            bench, mutants        --        --        --        --         --    --
+ir-1               power and IR drop     --        --        --        --         --    --
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout. DRC counts marked r are
@@ -54,3 +57,6 @@ Records:
 * ``eco-1.rst``: the repair stage on the routed design, tried on a copy.
 * ``signoff-3.rst``: ``make signoff`` from a rebuild, signed off.
 * ``signoff.csv``: the figures of run signoff-2, written by ``signoff run --record``.
+* ``mutants-1.rst``: runs bench-1 and bench-2, coverage and mutants before and after the host-reset sweep.
+* ``ir-1.rst``: the static drop with the supply fed where the chip's straps would cross.
+* ``freeze.rst``: the RTL freeze and the outline it sized.

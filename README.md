@@ -86,4 +86,5 @@ Other targets:
 | `make timing`, `skew`, `congestion` | slack in every mode, clock arrivals, global-route congestion |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` in full and the project's own checks |
-| `make scan-shift`, `fourstate`, `floorplan-check` | the scan shift simulation, the four-state reset run, the floorplan check |
+| `make scan-shift`, `fourstate`, `floorplan-check`, `chain-check` | the scan shift simulation, the four-state reset run, the floorplan and chain checks |
+| `make equivalence`, `early`, `unit`, `bench` | the layout netlist against the RTL, the early sign-off check, the unit tests, the sign-off testbench checks |
