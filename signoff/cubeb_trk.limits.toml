@@ -80,3 +80,9 @@ load_ff = 20
 figure = "update_overhead_cycles"
 value = "bench_update_cycles - 8192 * bench_update_passes"
 max = 1500
+
+# outline fixed at RTL freeze: 53% starting utilization, 1.4:1,
+# die 2,021.76 x 1,455.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 2942268
