@@ -23,6 +23,7 @@ quantity                 value                        derivation
 core clock               122.76 MHz, 8.146 ns         60 cycles for each sample at 2.046 MS/s
 block                    8,192 samples, 4 ms          two samples for each chip, 1.023 Mchip/s
 lanes L                  12 (parameter ``LANES``)     48 hypotheses over G = 48 / L groups
+lane count candidates    8 or 12                      L divides 48, 8 <= L <= 14, see below
 lanes built              L + 2 = 14                   one guard lane at each end of a pass
 delay groups G           4                            one pass for each group and rate
 lane spacing             G / 8 chip = 1/2 chip        see `Delay groups`_
@@ -33,9 +34,18 @@ drain                    about 560 cycles at L = 12   last unload, FFT, search, 
 full grid                32 passes, about 263,000     block period 491,520 cycles
 ======================== ============================ ==========================================
 
-The lane count is a parameter of ``cubeb_trk`` and of the model. It was set at
-the first synthesis to the value, 8 or 12, whose cell count came nearest the
-planned 32,000 cells (see runs/).
+The lane count is a parameter of ``cubeb_trk`` and of the model. Three rules
+bound it. L must divide the 48 hypotheses, so that every group is whole
+(1, 2, 3, 4, 6, 8, 12, 16, 24 or 48). A surface slot holds (L + 2) x 16 words,
+and four slots must fit in the 1,024 words of the two surface SRAMs, 256 words
+each, so L <= 14. This rules out 16 and 24. The full grid of G x 8 passes must
+end inside the block period of 491,520 cycles, and at L = 6 it takes
+64 x 8,192 = 524,288 cycles, so L >= 8. Only 8 and 12 remain.
+
+Between these two the first synthesis chose the count nearest the planned
+32,000 cells (run synth-lanes): 28,623 cells at L = 12 against 27,481 at
+L = 8. The planned size is thereby corrected to the measured count of about
+28,600 cells at L = 12. Nothing was added or removed to move it.
 
 The drain is the time from the end of the last pass to ``irq_done``. It holds
 the unload of the last sub-block (L + 2 writes, about 20 cycles with the
