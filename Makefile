@@ -100,11 +100,15 @@ eco:
 finish:
 	$(ORFS) do-finish do-gds
 
-# Measure the clock arrivals at both corners
+# Measure the clock arrivals at both corners, on the sign-off's extracted wires
+# when SKEW_SPEF_DIR names its parasitics folder
 SKEW_ODB ?= $(RESULTS)/4_cts.odb
+SKEW_SPEF_DIR ?=
 skew:
 	@for corner in slow fast; do \
-	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner $(PINNED) $(PNR_CMD) scripts/clock_skew.tcl \
+	  spef=""; if [ -n "$(SKEW_SPEF_DIR)" ]; then spef=$$(ls $(SKEW_SPEF_DIR)/$${corner}_*.spef) || exit 1; fi; \
+	  SKEW_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner SKEW_SPEF=$$spef \
+	  $(PINNED) $(PNR_CMD) scripts/clock_skew.tcl \
 	    > $(REPORTS)/skew_$$corner.rpt 2>&1 || exit 1; \
 	  grep -E '^(core|host)_clk' $(REPORTS)/skew_$$corner.rpt || exit 1; \
 	done

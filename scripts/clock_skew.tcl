@@ -15,9 +15,17 @@ read_db $::env(SKEW_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-puts "Clock arrivals of $::env(SKEW_ODB) at the $corner corner, late and early, derates included"
+
+# Read extracted wires where given, else estimate them from the placement
+if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
+    read_spef $::env(SKEW_SPEF)
+    set wires "extracted wires of [file tail $::env(SKEW_SPEF)]"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set wires "estimated wires"
+}
+puts "Clock arrivals of $::env(SKEW_ODB) at the $corner corner on $wires, late and early, derates included"
 
 proc late {pin} { get_property $pin arrival_max_rise }
 proc early {pin} { get_property $pin arrival_min_rise }
