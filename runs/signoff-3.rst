@@ -30,5 +30,8 @@ port paths within 0.107 ns of the mean, 20.9 mW and 0.13% of static drop. The
 update overhead is 567 cycles against the 1,500 allowed. ``signoff/pending`` is
 empty, so no row stands open.
 
-Not checked: the density rules, the inside of the memories, and the antenna
-rule across the memories' pins, which the memories' abstracts do not state.
+Not checked: the density rules and the inside of the memories. An earlier
+version of this record also listed the antenna rule at the memories' pins as
+unchecked, because their abstracts were taken to state no antenna data. They
+do, and both the router's repair and the sign-off's antenna check read them
+(run antenna-1).

@@ -39,9 +39,10 @@ record check's 2%.
 | testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | bench-2 |
 | mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | bench-2 |
 
-The sign-off command leaves the density rules, the inside of the memories and
-the antenna rule at the memories' pins, which their abstracts do not state,
-unchecked. Power and IR drop rest on the memories' Liberty views, which give
+The sign-off command leaves the density rules and the inside of the memories
+unchecked. The antenna rule at the memories' pins is checked: their abstracts
+give gate areas, which the router's repair and the sign-off's check both read,
+and the kit's stricter antenna deck finds no marker (run antenna-1). Power and IR drop rest on the memories' Liberty views, which give
 them little internal power, so those two figures are estimates. The update
 figure counts from the `START` request, so it bounds the update from above by
 the few cycles of the register crossing. Four mutants of the draw survive, none
