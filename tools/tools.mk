@@ -31,3 +31,26 @@ export PNR_SETUP_TCL := $(CURDIR)/tools/laypnr_setup.tcl
 
 # Bound the tree builder's skew, which it would otherwise spend on timing
 export CTS_TOOL_ARGS := -max_skew 0.15
+
+# Time the final layout with and without the router's crosstalk terms, each
+# mode at the slow corner for setup and the fast corner for hold
+XTALK_DIR ?= $(PROJECT)/build/crosstalk
+XTALK_ODB ?= $(RESULTS)/6_final.odb
+XTALK_SPEF_DIR ?= $(PROJECT)/build/signoff/full/parasitics
+# Keep its four threads off the cores that the flow's jobs are pinned to
+XTALK_CPUS ?= 8-11
+crosstalk:
+	mkdir -p $(XTALK_DIR)
+	@status=0; \
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    echo "Timing crosstalk of $$mode at the $$corner corner"; \
+	    XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_DIR=$(XTALK_DIR) XTALK_ODB=$(XTALK_ODB) \
+	      XTALK_SPEF_DIR=$(XTALK_SPEF_DIR) taskset -c $(XTALK_CPUS) $(PNR_CMD) -threads 4 \
+	      tools/crosstalk.tcl > $(XTALK_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { echo "FAIL  crosstalk of $$mode at the $$corner corner"; tail -3 $(XTALK_DIR)/$${mode}_$$corner.log; status=1; continue; }; \
+	    grep '^XTALK' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+.PHONY: crosstalk
