@@ -33,7 +33,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views \
+.PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench
 
@@ -113,23 +113,70 @@ skew:
 	  grep -E '^(core|host)_clk' $(REPORTS)/skew_$$corner.rpt || exit 1; \
 	done
 
-# Write the hand-off views of the routed design
+# Write the hand-off views of the routed design, each corner's extraction and
+# each model in a session of its own, at a fixed thread count
 VIEW_DIR := $(PROJECT)/build/views
+VIEW_THREADS := 4
+VIEW_SESSION = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) $(PINNED) $(PNR_CMD) -threads $(VIEW_THREADS)
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(LOGS)
+	rm -f $(VIEW_DIR)/cubeb_trk*
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/cubeb_trk.gds
 	@for corner in slow fast; do \
-	  echo "Writing the $$corner views"; \
-	  VIEW_ODB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(PINNED) $(PNR_CMD) flow/views.tcl \
-	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "Extracting the $$corner corner"; \
+	  VIEW_CORNER=$$corner $(VIEW_SESSION) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  for mode in $(MODES); do \
+	    echo "Writing the $$mode model at the $$corner corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEW_SESSION) flow/views_model.tcl \
+	      > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
+	@if grep -l "$(notdir $(PNR_TOOL))" $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v; then \
+	  echo "FAIL  these views still name the layout tool"; exit 1; fi
 	ls -l $(VIEW_DIR)
+
+# Check the views as a chip would read them, and compare the models' port
+# timing with the flat block on sign-off's parasitics
+VIEWS_CHECK_DIR := $(PROJECT)/build/views-check
+VIEWS_CHECK_LEF ?= $(VIEW_DIR)/cubeb_trk.lef
+SIGNOFF_PARASITICS := $(PROJECT)/build/signoff/full/parasitics
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in $(MODES); do \
+	    echo "Reading the $$mode model at the $$corner corner into a chip"; \
+	    CHECK_LEF=$(VIEWS_CHECK_LEF) CHECK_LIB=$(VIEW_DIR)/cubeb_trk_$${mode}_$$corner.lib CHECK_CORNER=$$corner \
+	      CHECK_MODE=$$mode CHECK_DIR=$(VIEWS_CHECK_DIR) $(PINNED) $(PNR_CMD) scripts/views_check.tcl \
+	      > $(VIEWS_CHECK_DIR)/check_$${mode}_$$corner.log 2>&1; \
+	    [ $$? -eq 0 ] || status=1; \
+	    grep -E '^(FAIL|views check)' $(VIEWS_CHECK_DIR)/check_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	for corner in slow fast; do \
+	  for mode in $(MODES); do \
+	    echo "Timing the ports of $$mode at the $$corner corner, flat and by model"; \
+	    COMPARE_SIDE=flat COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.tsv \
+	      COMPARE_NETLIST=$(RESULTS)/6_final.v COMPARE_PARASITICS=$(SIGNOFF_PARASITICS) \
+	      $(PINNED) sta -no_splash -exit -threads $(VIEW_THREADS) scripts/views_compare.tcl \
+	      > $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log; status=1; }; \
+	    COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.tsv \
+	      COMPARE_MODEL=$(VIEW_DIR)/cubeb_trk_$${mode}_$$corner.lib COMPARE_TOP=$(VIEWS_CHECK_DIR)/chip_top_$${mode}_$$corner.v \
+	      $(PINNED) sta -no_splash -exit scripts/views_compare.tcl \
+	      > $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/views_compare.py $(VIEWS_CHECK_DIR)/flat_*.tsv $(VIEWS_CHECK_DIR)/model_*.tsv \
+	  | tee $(VIEWS_CHECK_DIR)/compare.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
 
 # Rebuild from the RTL to the GDS, then run the sign-off and the project's own
 # checks. Every step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts grt route finish
+	$(MAKE) --no-print-directory synth floorplan place cts grt route finish views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run; do \
 	  echo "Running make $$target"; \

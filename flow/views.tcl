@@ -2,39 +2,53 @@
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
-set corner_files [dict create \
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $corner_files $corner] cell_lib memory_suffix
+source flow/views_setup.tcl
+lassign [dict get $view_corners $corner] cell_lib memory_suffix capacitance_scale
 
-# Read one corner and the routed design, since a view written with several
-# corners loaded takes the slow clock-to-output at every one
+# Read one corner and the routed design
 read_liberty $::env(PLATFORM_DIR)/lib/$cell_lib.lib
-foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+foreach name $memory_names {
     read_liberty $::env(SRAM_DIR)/lib/${name}_$memory_suffix.lib
 }
 read_db $::env(VIEW_ODB)
 
-# Read the functional constraints without their port drivers. A timing model
-# would count the driver of the clock port into every arc.
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+# Give the cut layers the resistances that sign-off extracts with, per cut
+set tech [ord::get_db_tech]
+dict for {layer ohms} $via_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/cubeb_trk_$corner.spef
-read_spef $views/cubeb_trk_$corner.spef
+# Extract the routed wires with the kit's rules
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views/cubeb_trk_$corner.spef.raw
 
-# Write the timing model of this corner
-write_timing_model -library_name cubeb_trk_$corner $views/cubeb_trk_$corner.lib
-puts "Wrote $views/cubeb_trk_$corner.lib"
+# Scale the capacitance of this corner in the SPEF header, as sign-off does, and
+# blank the tool's name there
+set spef [read_text $views/cubeb_trk_$corner.spef.raw]
+set split [string first "\n*NAME_MAP" $spef]
+set header [string range $spef 0 $split]
+set header [regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $capacitance_scale PF"]
+set header [regsub -line {^\*PROGRAM .*$} $header {*PROGRAM ""}]
+set header [regsub -line {^\*VERSION .*$} $header {*VERSION ""}]
+if {$split < 0 || [string first "\n*C_UNIT $capacitance_scale PF\n" $header] < 0} {
+    error "views: no C_UNIT line to scale in the $corner SPEF"
+}
+write_text $views/cubeb_trk_$corner.spef $header[string range $spef $split+1 end]
+file delete $views/cubeb_trk_$corner.spef.raw
+unset spef
+puts "Wrote $views/cubeb_trk_$corner.spef with C_UNIT $capacitance_scale PF"
 
-# Write the abstract, netlist and constraints once
+# Write the abstract and the netlist once
 if {$corner eq "slow"} {
-    write_abstract_lef $views/cubeb_trk.lef
+    write_abstract_lef -bloat_occupied_layers $views/cubeb_trk.lef.raw
+    source flow/lef_antenna.tcl
+    add_port_antennas $views/cubeb_trk.lef.raw $views/cubeb_trk.lef.antenna
+    write_text $views/cubeb_trk.lef \
+        [restamp_text [read_text $views/cubeb_trk.lef.antenna] "# $generated_line"]
+    file delete $views/cubeb_trk.lef.raw $views/cubeb_trk.lef.antenna
+
     write_verilog $views/cubeb_trk.v
-    write_sdc $views/cubeb_trk.sdc
-    puts "Wrote $views/cubeb_trk.lef, cubeb_trk.v and cubeb_trk.sdc"
+    write_text $views/cubeb_trk.v [restamp_text [read_text $views/cubeb_trk.v] "// $generated_line"]
+    puts "Wrote $views/cubeb_trk.lef and $views/cubeb_trk.v"
 }

@@ -66,3 +66,8 @@ scheme = "other"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the reset synchronisers are bypassed, so that the tester drives both resets directly and holds them inactive while it shifts and captures"
+
+# Hand-off views, written by make views
+[[rebuilt]]
+committed = "views/cubeb_trk*.l[ei][fb]"
+built = "build/views/cubeb_trk*.l[ei][fb]"
