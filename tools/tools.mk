@@ -29,6 +29,9 @@ tool-versions:
 # Settings of the place-and-route tool itself, sourced by the layout scripts
 export PNR_SETUP_TCL := $(CURDIR)/tools/laypnr_setup.tcl
 
+# Crosstalk settings of the repair on the routed design
+export PNR_CROSSTALK_TCL := $(CURDIR)/tools/laypnr_crosstalk.tcl
+
 # Bound the tree builder's skew, which it would otherwise spend on timing
 export CTS_TOOL_ARGS := -max_skew 0.15
 
