@@ -35,7 +35,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
-  floorplan-check chain-check equivalence early ci unit bench
+  floorplan-check chain-check equivalence early ci unit bench antenna-strict
 
 all: place timing
 
@@ -86,8 +86,8 @@ grt:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair the routed design in place on extracted wires, keeping the route before
-# it, then write the final views again with make finish
+# Repair the routed design in place on the sign-off's extraction, with crosstalk
+# counted, keeping the route before it. make finish then writes the final views.
 eco:
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
@@ -176,7 +176,7 @@ views-check:
 # checks. Every step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts grt route finish views
+	$(MAKE) --no-print-directory synth floorplan place cts grt route eco finish views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run; do \
 	  echo "Running make $$target"; \
@@ -190,8 +190,15 @@ final-checks:
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/6_final.odb
 
+# Run the kit's antenna deck in its stricter form on the final GDS (about 15 minutes)
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) cubeb_trk build/antenna 4
+
+# Pass --record or --release in SIGNOFF_ARGS
+SIGNOFF_ARGS ?=
 signoff-run:
-	$(PINNED) signoff run signoff/cubeb_trk.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(PINNED) signoff run signoff/cubeb_trk.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Time each mode at the slow corner on the placed design
 TIMING_ODB ?= $(RESULTS)/3_place.odb

@@ -3,6 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
 
 # Read both corners and the routed design
 define_corners slow fast
@@ -21,46 +22,90 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(PNR_SETUP_TCL)]} {
     source $::env(PNR_SETUP_TCL)
 }
+
+# Count crosstalk in the router's timing of this stage. The read-data nets of
+# the surface memories and the stall enables lose up to 2 ns to switching
+# neighbours at the slow corner, which a timing without crosstalk never repairs.
+if {[info exists ::env(PNR_CROSSTALK_TCL)]} {
+    source $::env(PNR_CROSSTALK_TCL)
+}
 source $::env(PROJECT_DIR)/flow/fastroute.tcl
 
-# Time the routed wires
+# Extract as the sign-off does: the kit's rules, its via resistances, and the
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 proc extract {} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(RESULTS_DIR)/eco.spef
-    read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set raw $::env(RESULTS_DIR)/eco.spef
+    write_spef $raw
+    set channel [open $raw r]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        if {$scaled eq $text} {
+            error "eco: no C_UNIT line to scale in $raw"
+        }
+        set channel [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    }
 }
-extract
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair on the routed wires, with the flow's margins, and place what changed
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-
-# Route the touched nets again, repair antennas and fill
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
-if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+proc report_state {label} {
+    puts "eco $label: worst setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+        worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-check_antennas
-filler_placement $::env(FILL_CELLS)
-global_connect
 
-# Report the repaired design
 extract
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_state "before repair"
+
+# Repair in rounds until setup and hold meet on the new extraction. One round
+# left setup 0.12 ns short, since each round's new buffers and routes change
+# the neighbours that the next timing sees.
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+        break
+    }
+
+    # Repair with the flow's margins and place what changed
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    check_placement -verbose
+
+    # Route the touched nets again, repair antennas and fill
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt
+    if {[repair_antennas]} {
+        detailed_route -output_drc $reports/eco_drc.rpt
+    }
+    check_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+
+    extract
+    report_state "after round $round"
+}
+
+# Stop the flow on a repair that did not meet
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < 0 || $hold < 0} {
+    error "eco: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
+}
 
 write_db $results/5_route.odb
 write_sdc $results/5_route.sdc
