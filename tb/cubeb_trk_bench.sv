@@ -968,6 +968,69 @@ package cubeb_trk_bench_pkg;
       note($sformatf("core reset trial %0d: write to %s refused and not performed", trial, register_name(address)));
     endtask
 
+    // The ready state reaches the host side no sooner than the second host edge after the tenth
+    // core edge from the rise of core_rst_n, so a request raised at that core edge must be refused.
+    // The release puts a host edge between the ninth and tenth core edges, where a core released
+    // one edge early would already look ready. Every reset spans core edges, because a shorter
+    // pulse left the first synchroniser stage set in the netlist simulation of the mutant runs.
+    task ready_probe(int trial);
+      realtime period;
+      realtime edge_time;
+      logic [31:0] id;
+      bit placed;
+      int cycles;
+
+      period = core_period * 1ns;
+      @(negedge bus.host_clk);
+      bus.core_reset_window = 1;
+      bus.core_rst_n = 0;
+      model_reset();
+      repeat (random_range(6, 12)) @(posedge bus.core_clk);
+
+      // find a core edge whose tenth successor follows a host edge by half a nanosecond or more
+      placed = 0;
+      for (int tries = 0; tries < 64 && !placed; tries++) begin
+        @(posedge bus.core_clk);
+        edge_time = bus.host_rise_time;
+        while (edge_time < $realtime + 9 * period + 0.5ns) edge_time += 20ns;
+        placed = edge_time < $realtime + 10 * period - 0.5ns;
+      end
+      check(placed, "no core edge found for the ready probe");
+      #(period / 4);
+      bus.core_rst_n = 1;
+
+      // raise the request at the tenth core edge
+      repeat (10) @(posedge bus.core_clk);
+      if (inject == "ready") begin
+        @(posedge bus.host_clk);
+        #1ns;
+      end
+      bus.reg_req = 1;
+      bus.reg_write = 0;
+      bus.reg_addr = ADDR_ID;
+      bus.reg_wdata = random32();
+
+      // take the answer and end the handshake
+      cycles = 0;
+      while (bus.reg_ack !== 1'b1) begin
+        @(negedge bus.host_clk);
+        if (++cycles > ACK_LIMIT) fail("no answer to the ready probe");
+      end
+      check(bus.reg_err === 1'b1,
+            $sformatf("request raised at the tenth core edge after core reset was not refused (probe %0d)", trial));
+      check_value(bus.reg_rdata, 32'h0, "reg_rdata of the refused ready probe");
+      bus.reg_req = 0;
+      cycles = 0;
+      while (bus.reg_ack !== 1'b0) begin
+        @(negedge bus.host_clk);
+        if (++cycles > 3) fail("reg_ack held after reg_req fell");
+      end
+      bus.core_reset_window = 0;
+
+      wait_ready(id);
+      note($sformatf("ready probe %0d: request at the tenth core edge after core reset refused", trial));
+    endtask
+
     task test_resets();
       logic [31:0] data;
       logic [31:0] id;
@@ -1027,6 +1090,9 @@ package cubeb_trk_bench_pkg;
 
       // core reset while a write crosses
       for (int trial = 0; trial < 6; trial++) core_reset_write_trial(trial);
+
+      // ready state after core reset
+      for (int trial = 0; trial < 4; trial++) ready_probe(trial);
 
       // code memory survives, and the next update is whole
       for (int w = 0; w < CODE_WORDS; w++) begin

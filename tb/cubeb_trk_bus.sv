@@ -42,6 +42,9 @@ interface cubeb_trk_bus;
 
   always @(posedge irq_done) done_rise_cycle = core_cycle;
 
+  realtime host_rise_time = 0;
+  always @(posedge host_clk) host_rise_time = $realtime;
+
   // state that the rules below depend on, kept by the bench
   bit checking = 0;
   bit start_pending = 0;
