@@ -146,8 +146,12 @@ event                                            outcome
                                                  ``reg_err``. Such a request may still have been performed just
                                                  before the reset: a register write is then undone by the reset,
                                                  but a ``CODE`` write stays in its SRAM. A request is refused with
-                                                 ``reg_err`` until the core's ready state reaches the host side, at
-                                                 least 10 core cycles and 2 host cycles after ``core_rst_n`` rises.
+                                                 ``reg_err`` until the core's ready state reaches the host side.
+                                                 The core leaves reset at the second core clock edge after
+                                                 ``core_rst_n`` rises and reports ready at the tenth. The host side
+                                                 sees the ready state from the second host clock edge after that,
+                                                 so a request raised before the first host clock edge after the
+                                                 tenth core edge is refused.
                                                  The core acts on no request until 3 cycles after it reports ready,
                                                  and then only on one that it has first seen low, so a request held
                                                  from before the reset is never performed.
