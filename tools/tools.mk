@@ -31,6 +31,7 @@ export PNR_SETUP_TCL := $(CURDIR)/tools/laypnr_setup.tcl
 
 # Crosstalk settings of the repair on the routed design
 export PNR_CROSSTALK_TCL := $(CURDIR)/tools/laypnr_crosstalk.tcl
+export PNR_CROSSTALK_END_TCL := $(CURDIR)/tools/laypnr_crosstalk_end.tcl
 
 # Bound the tree builder's skew, which it would otherwise spend on timing
 export CTS_TOOL_ARGS := -max_skew 0.15
