@@ -107,5 +107,13 @@ if {$setup < 0 || $hold < 0} {
     error "eco: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
 }
 
+# Drop the crosstalk settings again, since the database would keep them
+if {[info exists ::env(PNR_CROSSTALK_END_TCL)]} {
+    source $::env(PNR_CROSSTALK_END_TCL)
+}
+if {[info exists ::env(PNR_SETUP_TCL)]} {
+    source $::env(PNR_SETUP_TCL)
+}
+
 write_db $results/5_route.odb
 write_sdc $results/5_route.sdc
