@@ -35,7 +35,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
 .PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
-  floorplan-check chain-check equivalence early ci unit bench antenna-strict
+  floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check
 
 all: place timing
 
@@ -194,6 +194,12 @@ final-checks:
 ANTENNA_GDS ?= $(RESULTS)/6_final.gds
 antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) cubeb_trk build/antenna 4
+
+# Fill a copy of the final GDS and run the kit's density rules before and after
+# (about an hour); the signed-off GDS is never filled
+FILL_OUT ?= build/fill
+fill-check: $(RESULTS)/6_final.gds
+	$(PINNED) scripts/fill_density.sh $< $(FILL_OUT) 4
 
 # Pass --record or --release in SIGNOFF_ARGS
 SIGNOFF_ARGS ?=
