@@ -1,17 +1,17 @@
 name,figure,value
 cubeb_trk,bench_update_cycles,262711
 cubeb_trk,bench_update_passes,32
-cubeb_trk,cell_area_um2,616025
+cubeb_trk,cell_area_um2,620545
 cubeb_trk,core_area_um2,2.86753e+06
 cubeb_trk,die_area_um2,2.94227e+06
 cubeb_trk,excepted_endpoints,4406
 cubeb_trk,exceptions,17
-cubeb_trk,hold_slack_ns,0.050331
+cubeb_trk,hold_slack_ns,0.076294
 cubeb_trk,max_delays_ns,8.146
 cubeb_trk,period_ns,8.146
-cubeb_trk,power_mw,20.9355
-cubeb_trk,setup_slack_ns,0.725715
+cubeb_trk,power_mw,20.944
+cubeb_trk,setup_slack_ns,0.727182
 cubeb_trk,synth_cells,28642
 cubeb_trk,timed_endpoints,40892
 cubeb_trk,update_overhead_cycles,567
-cubeb_trk,wire_length_um,1.80642e+06
+cubeb_trk,wire_length_um,1.816e+06
