@@ -3,8 +3,10 @@ Antenna rule at the memories and across the block
 
 Run antenna-1 checked what the router's antenna repair and the sign-off's
 antenna check read at the memory pins, and ran the kit's antenna deck in its
-stricter form on the final GDS of the frozen outline (the layout of signoff-3,
-rebuilt unchanged for signoff-4).
+stricter form on the final GDS of the frozen outline (the layout of
+signoff-3). Run antenna-2 ran the stricter deck again on the final GDS of run
+signoff-4, after the routed repair with crosstalk counted had added buffers,
+jumpers and a diode.
 
 Memory pins
 -----------
@@ -66,7 +68,13 @@ once on a copy of the final GDS, whose checksum equals the signed-off one, on
   Executing rules Ant.d and Ant.f
   antenna_strict: 0 marker(s) in /var/cache/cubeb_trk/antenna-1/antenna.lyrdb
 
-It took 14 minutes 16 seconds and 1.97 GB. All 31 rule categories of the deck
+It took 14 minutes 16 seconds and 1.97 GB. Run antenna-2, the same script
+(as ``make antenna-strict`` runs it) on a copy of the GDS of run signoff-4, took 12 minutes
+46 seconds and ended the same way::
+
+  antenna_strict: 0 marker(s) in /var/cache/cubeb_trk/antenna-2/antenna.lyrdb
+
+In both runs all 31 rule categories of the deck
 (Ant.a to Ant.i, for every metal and via level) are in the report, with no
 marker. Seen on a bad input, a single inverter whose input carries 400 um of
 1 um wide Metal1 and no diode, the script exits 1 with markers in Ant.b on
@@ -77,7 +85,8 @@ check                              before         after
 ================================== ============== ==============
 router's repair at global route    12 nets        0 nets, 3 diodes
 sign-off's check (signoff-3)       --             0 nets, 0 pins
-stricter deck, final GDS           not run        0 markers
+stricter deck, signoff-3 GDS       not run        0 markers
+stricter deck, signoff-4 GDS       --             0 markers
 ================================== ============== ==============
 
 Since the stricter deck finds nothing that the sign-off's check misses, no

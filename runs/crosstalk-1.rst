@@ -77,18 +77,17 @@ of the failing paths moved by 0.035 ns at most, so nearly all of the loss is on
 the data side. Shift mode and hold in capture and
 shift keep positive slack.
 
-Proposed fix
+Trial repair
 ------------
 
-The flow was not changed. The proposal is to run the repair on the routed
-design with the router's crosstalk terms and its crosstalk repair on, so that
-it sizes the drivers of the long read-data nets, buffers them and fixes hold
-with crosstalk counted. A hold margin for crosstalk must then not be added as
-well, because the repair would count crosstalk twice. This was tried on a copy
-of the final layout in memory, with the func constraints only and the flow's
-margins, in three passes of repair, incremental routing and extraction with
-the sign-off's rules and scale. Nothing was written to the build, and the trial script is not in the
-repository.
+Before the flow was changed, the repair on the routed design was tried with
+the router's crosstalk terms and its crosstalk repair on, so that it sizes the
+drivers of the long read-data nets, buffers them and fixes hold with crosstalk
+counted. A hold margin for crosstalk must then not be added as well, because
+the repair would count crosstalk twice. The trial ran on a copy of the final
+layout in memory, with the func constraints only and the flow's margins, in
+three passes of repair, incremental routing and extraction with the sign-off's
+rules and scale. Nothing was written to the build.
 
 ================================== ========== ============
 func, extracted wires              before     after trial
@@ -103,10 +102,43 @@ cells sized up                     --         46
 router markers                     0          0
 ================================== ========== ============
 
-The expected gain is 0.69 ns of setup and 0.10 ns of hold with crosstalk
-counted. The first pass alone left setup at -0.124 ns, so the repair needs
-more than one round on extracted wires. The trial layout was not signed off,
-and capture mode, which fails on the same endpoints, was not timed on it.
+Fix in the flow (run crosstalk-2)
+---------------------------------
+
+The repair stage ``flow/eco.tcl`` now runs in the main flow between routing and
+the final views (``make signoff``). It extracts as the sign-off does, times
+with the router's crosstalk terms and lets its repair cure the nets that
+neighbours throw, with the flow's constraints for every mode, and repairs in
+rounds until setup and hold meet the flow's margins. It fails the flow if
+either stays negative. On the rebuilt layout one round was enough::
+
+  eco before repair: worst setup -0.749 ns, worst hold -0.122 ns
+  eco after round 1: worst setup 0.085 ns, worst hold 0.071 ns
+
+The round resized 62 cells for setup and 165 for hold, and added 8 buffers and
+424 hold buffers. Antenna repair after it put in 12 jumpers and one diode, and
+detailed routing ended with no marker. Run crosstalk-2 is ``make crosstalk`` on
+the final layout of run signoff-4 with that run's own parasitics:
+
+==================== ============ ============ ============ ============ ==========
+mode, check          without,     with,        without,     with,        negative
+                     crosstalk-1  crosstalk-1  crosstalk-2  crosstalk-2  with
+==================== ============ ============ ============ ============ ==========
+func, setup, slow    +0.725       -0.599       +0.726       +0.252       0
+capture, setup, slow +0.725       -0.600       +0.726       +0.251       0
+shift, setup, slow   +3.180       +2.085       +2.561       +1.453       0
+func, hold, fast     +0.050       -0.029       +0.076       +0.074       0
+capture, hold, fast  +0.050       +0.044       +0.076       +0.074       0
+shift, hold, fast    +0.050       +0.044       +0.076       +0.074       0
+==================== ============ ============ ============ ============ ==========
+
+Slacks are in ns. The largest loss on a listed path is now 1.47 ns of setup
+(capture, from ``u_surface_ram0.rdata``) and 0.17 ns of hold, and no path is
+negative with crosstalk in any mode. Setup in shift mode without crosstalk
+fell from +3.18 to +2.56 ns on its worst path, the reset from ``core_rst_n`` to
+the FFT's control registers. The repair also treats nets ahead of set and reset
+pins, which probably changed that net's buffering; the cause was not traced
+further, and the path keeps 2.56 ns.
 
 What was not analysed
 ---------------------

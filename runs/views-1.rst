@@ -176,3 +176,25 @@ Open points
 * A chip route to the pins under the full obstructions was not tried.
 * The comparison uses the flat parasitics of the last whole sign-off, so it
   must be run again after the next one.
+
+Views of the repaired layout (run views-2)
+------------------------------------------
+
+Run views-2 is ``make views-check`` on the layout of run signoff-4, after the
+routed repair with crosstalk counted joined the flow. The first try failed::
+
+    OVER  func slow scan_out[0] core_clk output_max: flat 3.619, model 4.972, difference +1.354 ns, limit 0.163
+    views compare: 1400 port checks, 58 over 2% of the period, 12 on one side only, 0 of them unexplained
+
+The routed repair had left the router's crosstalk settings in the database,
+which keeps them, so the models were timed with crosstalk and the flat side,
+on the sign-off's parasitics, without. The repair now ends those settings
+before it saves the design (commit 3b941c1). The layout is the same DEF for
+DEF, and the abstract is unchanged. With the models written again::
+
+    views check: pass, func at slow
+    views compare: 1400 port checks, 0 over 2% of the period, 12 on one side only, 0 of them unexplained
+
+The worst differences are those of run views-1 within 1 ps (``scan_out[2]``,
++0.115 ns at the slow corner), and so are the clock insertion delays of the
+models. The committed models are those of this run.
