@@ -3,31 +3,51 @@ Integration notes
 
 Cubeb-TRK is delivered as one flat hard macro, ``cubeb_trk``, on IHP SG13G2.
 This guide tells you what the chip level gets, how to place and connect the
-macro, and what it expects from the chip's clocks, resets, grid and test
-controller. Port functions and registers are in the interface guide; the
-behaviour is in the specification.
+macro, and what it expects from the chip's clocks, resets, grid, fill and test
+controller. Port functions and registers are in the interface guide, and the
+behaviour is in the specification. Figures below come from run signoff-4, the
+layout of release 1.0, unless another run is named.
 
 Views
 -----
 
-Every view is built from the repository by ``make views`` after the layout
-(``make signoff`` rebuilds the layout from the RTL first). None is committed.
+Every view is built from the repository by ``make views`` from the routed
+layout, and ``make signoff`` rebuilds the layout from the RTL first. The
+abstract and the six timing models of the released layout are committed in
+``views/``, and the sign-off's ``rebuilt`` check holds them equal to those of
+each build. The layout, netlist, parasitics and constraints are written at each
+build and not committed.
 
-================================ ======================= ==========================================
-view                             make target             file
-================================ ======================= ==========================================
-layout                           ``views``               ``build/views/cubeb_trk.gds``
-abstract                         ``views``               ``build/views/cubeb_trk.lef``
-timing, slow 1.08 V 125 C        ``views``               ``build/views/cubeb_trk_slow.lib``
-timing, fast 1.32 V -40 C        ``views``               ``build/views/cubeb_trk_fast.lib``
-netlist with scan chains         ``views``               ``build/views/cubeb_trk.v``
-parasitics, slow and fast        ``views``               ``build/views/cubeb_trk_slow.spef``, ``_fast.spef``
-constraints                      ``views``               ``build/views/cubeb_trk.sdc``
-================================ ======================= ==========================================
+============================= =================================== ========================
+view                          file                                serves
+============================= =================================== ========================
+layout                        ``build/views/cubeb_trk.gds``       every mode
+abstract with antenna figures ``views/cubeb_trk.lef``             every mode
+netlist with scan chains      ``build/views/cubeb_trk.v``         every mode
+timing, slow 1.08 V 125 C     ``views/cubeb_trk_MODE_slow.lib``   mode MODE, slow corner
+timing, fast 1.32 V -40 C     ``views/cubeb_trk_MODE_fast.lib``   mode MODE, fast corner
+parasitics, slow (max RC)     ``build/views/cubeb_trk_slow.spef`` flat timing, slow corner
+parasitics, fast (min RC)     ``build/views/cubeb_trk_fast.spef`` flat timing, fast corner
+constraints                   ``build/views/cubeb_trk_MODE.sdc``  mode MODE
+============================= =================================== ========================
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints without the port driving cells, so that the fast view carries the
-fast clock-to-output and the chip level sees hold at the macro as it is.
+MODE is ``func``, ``shift`` or ``capture``. Time each mode with its own model
+and constraints. ``scan_en`` has arcs only in the shift models, because func
+and capture hold it at 0. ``scan_in`` and ``scan_out`` have arcs in every
+model, and ``scan_mode`` has none, because every mode holds it static. Each
+SDC is written from the block's constraints as read, so it sources no other
+file.
+
+Each corner is extracted in a session of its own with the kit's
+``IHP_rcx_patterns.rules``, via resistances of 22 ohm a contact, 20 ohm a cut
+from Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2, and the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the
+sign-off extracts. Each model is written with one corner loaded, from its
+mode's constraints without the port driving cells, so that the fast model
+carries the fast clock-to-output. The models' delays are nominal, so apply
+your derates to the macro's arcs as to any cell. With derates applied, every
+port check of the models lies within 0.115 ns of the flat block on the
+sign-off's parasitics, under 2% of the period (run views-2).
 
 Outline and pins
 ----------------
@@ -46,47 +66,146 @@ east      ``host_clk``, ``host_rst_n``, ``reg_*``, ``irq_done``, ``irq_status[3:
 south     ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 ========= ===================================================================
 
-Signals use Metal1 to TopMetal1 inside the macro. TopMetal2 is free for the chip
-grid and chip routing over the macro.
-
-Power
------
-
-The macro's supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps, 2.2 um
-wide on a 75.6 um pitch, running across the whole core. Connect the chip's
-TopMetal2 straps to them with vias at every crossing. The static drop inside
-the macro was measured with the supply fed only where chip straps 300 um apart
-for each rail, the two rails 150 um apart, would cross the macro's straps
-(signoff/power_sources.toml), so a chip grid at that pitch or finer sees the
-measured drop or less. The
-requirements allow 3% of the supply for static drop on each rail. That limit
-covers the macro and the chip grid together, since their drops add, so the
-chip grid must keep its own share of the drop to the macro's pins within what
-the macro's measured drop leaves over. The memories' own supplies (``VDD!``,
-``VDDARRAY!``, ``VSS!``) are joined to the macro grid inside.
+Signals use Metal1 to TopMetal1 inside the macro. The abstract blocks Metal1 to
+TopMetal1 over the whole macro, and TopMetal2 is free for the chip grid and
+chip routing over the macro.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (8.146 ns) and ``host_clk`` (20 ns) are asynchronous to each
-other. Drive each from the chip's clock tree with the port budgets of the
-macro's constraints. The macro's own core tree adds about 1.7 ns of insertion
-delay at the slow corner and 0.8 ns at the fast one, and the registers on port
-paths are clocked within 0.11 ns of the mean arrival (run signoff-2), so the
-port budgets hold against the mean arrival that the views state.
+other. Drive each from the chip's clock tree. The macro's own trees add this
+insertion delay, as the sign-off measures the mean arrival at the registers:
+
+============ =========== =========== ============================
+clock        slow corner fast corner port registers from the mean
+============ =========== =========== ============================
+``core_clk`` 1.657 ns    0.691 ns    within 0.106 ns
+``host_clk`` 0.438 ns    0.185 ns    within 0.005 ns
+============ =========== =========== ============================
+
+Balance the chip's tree to these arrivals at the macro's clock pins. The models
+state the earliest and latest arrival of each clock.
 
 Both resets are active low and asserted asynchronously. Each is released
 through a two-stage synchroniser inside the macro, so you can release them at
 any time. In ``scan_mode`` the synchronisers are bypassed and the tester drives
 the resets directly.
 
+Port budgets
+------------
+
+The budgets count from the clock's mean arrival at the macro's registers, so a
+chip that balances its tree to the insertion delays above meets them as
+stated. Each input must be valid at the macro's pin no later than the outside
+share after the clock edge, and must not change before the edge (a minimum
+delay of 0). Each output leaves the macro the period minus the outside share
+after the edge, and the chip's receiving register may ask no hold time beyond
+the edge.
+
+================================ ================ ================ ==================
+interface                        clock            outside share    in shift mode
+================================ ================ ================ ==================
+``smp_data``, ``smp_strobe``,    ``core_clk``     5.3 ns           16 ns of 40 ns
+``smp_epoch``, ``smp_armed``
+``reg_*``                        ``host_clk``     8.0 ns           16 ns of 40 ns
+``irq_done``, ``irq_status``     ``core_clk``     3.7 ns           16 ns of 40 ns
+``scan_*`` (chain 7 on           ``core_clk``     3.3 ns           16 ns of 40 ns
+``host_clk``)
+================================ ================ ================ ==================
+
+The outside share includes the chip's clock skew to the macro. The inputs see
+a ``sg13g2_buf_4`` driver and every port a load of 20 fF in the block's
+constraints.
+
+Power and IR drop
+-----------------
+
+The macro's supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps, 2.2 um
+wide on a 75.6 um pitch, running across the whole core. Connect the chip's
+TopMetal2 straps to them with vias at every crossing. The memories' own
+supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to the macro grid
+inside.
+
+The static drop inside the macro was measured with the supply fed only where
+chip TopMetal2 straps 300 um apart for each rail, the two rails 150 um apart,
+would cross the macro's straps (``signoff/power_sources.toml``): 0.13% on VDD
+and 0.09% on VSS at 20.9 mW. The chip grid must therefore provide straps over the macro at that
+pitch or finer, with a via stack at every crossing. The requirements allow 3%
+of the supply for static drop on each rail, for the macro and the chip grid
+together, since their drops add, so the chip grid must keep its own drop to the
+macro's straps within what the macro's drop leaves over. The memories' Liberty
+views give them little internal power, so these figures are estimates.
+
+Fill and density
+----------------
+
+The macro is delivered without metal fill, and its timing views and
+parasitics were extracted without fill. Your chip's fill may enter the macro's
+outline on Metal5 and TopMetal1 everywhere, and on Activ, GatPoly and Metal1 to
+Metal4 everywhere except inside the eight memory outlines, where the memories'
+own layout lies and their abstracts block Metal1 to Metal4. Keep the kit's fill
+spacings to the macro's shapes. TopMetal2 carries no shape of the macro and is
+left to the chip's grid, routing and fill.
+
+With the kit's filler on a copy of the final GDS (run fill-1), the macro
+reaches 31.9% Activ, 24.1% GatPoly, 27.2% to 32.2% on Metal1 to Metal5 and
+30.4% on TopMetal1. The kit's global minimum of 35% on Activ and Metal1 to
+Metal5, and its 25% window minimum on Metal1 to Metal3, are still not met over
+the macro, so your chip's density check must account for the macro's area.
+Treating the fill as grounded, run fill-1 estimates that it adds 2% to 11% to
+the capacitance of the macro's longest nets. The effect on the macro's slack
+and clock skew was not analysed.
+
+Antennas
+--------
+
+Every signal input of the abstract carries ``ANTENNAGATEAREA`` on the pin's
+layer, summed over the gates behind the pin, and every output
+``ANTENNADIFFAREA`` of its driver on the highest layer of its net inside the
+macro (run views-1). Most inputs drive one buffer (0.1807 um2 for
+``sg13g2_buf_1``), the clock inputs more (4.3524 um2 on ``host_clk``), and
+three inputs also carry a diode of 2.0154 um2. Use these figures in the chip's
+antenna check of the wires to the macro's pins.
+
+Inside the macro the router repaired antennas with diodes and jumpers, and the
+sign-off's antenna check passed. The kit's antenna deck, in its stricter form
+that counts a diode only on the levels where it is already joined, found no
+marker on the final GDS of the released layout (run antenna-2). The
+memories' own LEFs give gate areas on every input, which both the router and
+the sign-off read.
+
+Crosstalk
+---------
+
+The sign-off times the macro without crosstalk. The router's crosstalk
+analysis, which shifts edges by the coupling to neighbours whose timing windows
+overlap, was run on the final layout of each mode (runs crosstalk-1 and
+crosstalk-2). It found setup losses of up to 2 ns on the surface memories'
+read-data nets, and the flow now repairs the routed design with crosstalk
+counted, which leaves every mode positive with crosstalk: +0.25 ns of setup and
++0.074 ns of hold at worst on the released layout (run crosstalk-2).
+
+Not analysed: noise glitches on quiet nets (the router repaired the nets that
+it judged at risk, but no glitch heights were measured), crosstalk on the clock
+trees, coupling to the chip's wires and grid on TopMetal2 above the macro, and
+the effect of metal fill. The slacks in the views include no crosstalk.
+
 Test
 ----
 
 Full scan is stitched by location into eight chains: chains 0 to 6 on
 ``core_clk`` (736 or 737 flops each) and chain 7 on ``host_clk`` (144 flops).
-In shift mode, hold ``scan_mode`` at 1, raise ``scan_en`` and clock both clocks
-at 25 MHz. In capture mode, ``scan_en`` is 0 and the clocks run at their
-functional periods. The memories are idle while ``scan_mode`` is 1, and their
-BIST ports are tied off. In functional mode hold ``scan_mode`` and ``scan_en``
-at 0.
+``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
+
+========== ============= =========== ======================
+mode       ``scan_mode`` ``scan_en`` clocks
+========== ============= =========== ======================
+functional 0             0           functional periods
+shift      1             1           both at 25 MHz (40 ns)
+capture    1             0           functional periods
+========== ============= =========== ======================
+
+The memories are idle while ``scan_mode`` is 1, and their BIST ports are tied
+off. ``make scan-shift`` simulates a shift through every chain on the final
+netlist.
