@@ -31,10 +31,24 @@ signoff-3          make signoff, PASS    +0.726    0.000     +0.050    0        
 bench-1            bench, mutants        --        --        --        --         --    --
 bench-2            bench, mutants        --        --        --        --         --    --
 ir-1               power and IR drop     --        --        --        --         --    --
+bench-3            bench, mutants        --        --        --        --         --    --
+eq-2               equivalence, bounded  --        --        --        --         --    --
+antenna-1          stricter deck         --        --        --        --         0 a   --
+crosstalk-1        crosstalk, signoff-3  -0.599 x  --        -0.029 x  --         --    --
+views-1            hand-off views        --        --        --        --         --    --
+fill-1             fill, density         --        --        --        --         9 d   --
+signoff-4          make signoff, PASS    +0.727    0.000     +0.076    0          0     1,577,414
+antenna-2          stricter deck         --        --        --        --         0 a   --
+crosstalk-2        crosstalk, signoff-4  +0.252 x  --        +0.074 x  --         --    --
+views-2            hand-off views        --        --        --        --         --    --
+release-1          make signoff, release +0.727    0.000     +0.076    0          0     1,577,414
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
-Slacks marked e are synthesis estimates of the layout. DRC counts marked r are
-the router's own, which does not see the memories' drawn metal. Areas include
+Slacks marked e are synthesis estimates of the layout, and slacks marked x
+are the router's timing with crosstalk counted. DRC counts marked r are the
+router's own, which does not see the memories' drawn metal, counts marked a
+are markers of the stricter antenna deck, and the count marked d is the
+number of density rules still failing after the kit's fill on a copy. Areas include
 the eight SRAMs (956,869 um2) and leave fill out.
 
 Records:
@@ -45,7 +59,7 @@ Records:
 * ``place-1.rst``: the first full-size placement, its worst paths, congestion and picture.
 * ``crossing-hold.rst``: crossing waivers that reached inside one clock.
 * ``floorplan-check.rst``: the floorplan check failing on a turned memory.
-* ``equivalence.rst``: the equivalence job, and a bad netlist failing it.
+* ``equivalence.rst``: the equivalence job, a bad netlist failing it, and the bound that makes it fail in 4 minutes (run eq-2).
 * ``flow-check.rst``: the flow check failing on a constraint that names nothing.
 * ``place-3.rst``: placement with the scan chains stitched, the chain check and the picture.
 * ``cts-1.rst``: the clock trees with the memories clocked early, their arrivals and the repair after them.
@@ -56,7 +70,14 @@ Records:
 * ``signoff-2.rst``: the whole sign-off of the frozen outline.
 * ``eco-1.rst``: the repair stage on the routed design, tried on a copy.
 * ``signoff-3.rst``: ``make signoff`` from a rebuild, signed off.
-* ``signoff.csv``: the figures of run signoff-2, written by ``signoff run --record``.
+* ``signoff.csv``: the figures of run signoff-4, written by ``signoff run --record``.
 * ``mutants-1.rst``: runs bench-1 and bench-2, coverage and mutants before and after the host-reset sweep.
 * ``ir-1.rst``: the static drop with the supply fed where the chip's straps would cross.
 * ``freeze.rst``: the RTL freeze and the outline it sized.
+* ``mutants-2.rst``: run bench-3, the ready probes that catch the reset synchroniser's first-stage mutant, and the three survivors that no input reaches.
+* ``antenna-1.rst``: what the antenna repair and check read at the memory pins, and the stricter antenna deck on the final GDS (runs antenna-1 and antenna-2).
+* ``crosstalk-1.rst``: the crosstalk share of slack, the paths it took negative, and the routed repair with crosstalk counted that fixed them (runs crosstalk-1 and crosstalk-2).
+* ``views-1.rst``: the views at the sign-off's corners for every mode, their port timing against the flat block and the chip read (runs views-1 and views-2).
+* ``fill-1.rst``: the kit's fill and density rules on a copy of the final GDS.
+* ``signoff-4.rst``: ``make signoff`` in the frozen outline, with the worst paths, the clock trees and what would grow the margin.
+* ``release-1.rst``: release 1.0, ``make signoff`` with ``--release`` from a clean checkout, signed off.

@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+Release 1.0 of Cubeb-TRK is commit 0200168. Its layout is the one that
+``make signoff`` rebuilds from that commit, and it is the same DEF as the
+layout of run signoff-4 (commit 64d2155): the later commits change only the
+timing models written from it, records and documents. The README,
+records and notes after that commit describe it and change no file that
+``make signoff`` reads. The release run
+release-1, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+that commit, gives SIGNOFF PASS with nothing open, and the project's own checks
+in that target pass. It leaves out the kit's extra DRC rules, as the sign-off
+command does for a release of over 10,000 cells, and run signoff-4 ran them on
+the same layout and passed.
+
+Contents
+--------
+
+The release holds the specification and interface guide, the reference model,
+the RTL (frozen at commit d95dad3), the testbench and unit tests, the
+constraints of the three modes, the synthesis, scan, floorplan, grid,
+placement, clock tree, routing and routed-repair scripts, the sign-off
+configuration with the locked limits, and the records of every run that
+decided something. The hand-off views are:
+
+============================== =====================================================
+view                           where
+============================== =====================================================
+abstract with antenna figures  ``views/cubeb_trk.lef``, committed
+timing models, 3 modes x 2     ``views/cubeb_trk_MODE_CORNER.lib``, committed
+corners
+layout, netlist, parasitics,   ``build/views/`` from ``make views``, not committed
+constraints by mode
+============================== =====================================================
+
+The integration notes say which view serves which mode and corner, and what
+the chip must provide around the macro.
+
+Figures
+-------
+
+============================== ===========================================
+figure                         value (run signoff-4)
+============================== ===========================================
+worst setup slack              +0.727 ns (func, capture), +2.556 ns (shift)
+worst hold slack               +0.076 ns, fast corner
+die                            2,021.76 x 1,455.30 um, 2,942,267 um2
+cells                          28,642 synthesized, 35,372 placed
+power                          20.9 mW, estimate
+static drop                    0.13% on VDD, 0.09% on VSS, estimate
+update overhead                567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
+============================== ===========================================
+
+Open items
+----------
+
+These stand open in the release and are listed in the README:
+
+* Density. After the kit's filler on a copy, Activ and Metal1 to Metal5 stay
+  under the kit's 35% global minimum over the macro (run fill-1). The chip's
+  fill and density check must account for the macro.
+* Crosstalk is outside the sign-off's timing. The router's analysis leaves
+  +0.25 ns of setup and +0.074 ns of hold with crosstalk (run crosstalk-2).
+  Noise glitches, crosstalk on the clock trees and coupling to the chip's
+  wires above the macro were not analysed.
+* Power and static drop rest on the memories' Liberty views, which give them
+  little internal power, and the inside of the memories is not checked.
+* Three mutants of the draw survive, none reachable from the ports (run
+  bench-3).
