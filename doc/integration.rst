@@ -148,7 +148,7 @@ own layout lies and their abstracts block Metal1 to Metal4. Keep the kit's fill
 spacings to the macro's shapes. TopMetal2 carries no shape of the macro and is
 left to the chip's grid, routing and fill.
 
-With the kit's filler on a copy of the final GDS (run fill-1), the macro
+With the kit's filler on a copy of the final GDS (runs fill-1 and fill-2), the macro
 reaches 31.9% Activ, 24.1% GatPoly, 27.2% to 32.2% on Metal1 to Metal5 and
 30.4% on TopMetal1. The kit's global minimum of 35% on Activ and Metal1 to
 Metal5, and its 25% window minimum on Metal1 to Metal3, are still not met over

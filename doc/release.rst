@@ -58,7 +58,7 @@ Open items
 These stand open in the release and are listed in the README:
 
 * Density. After the kit's filler on a copy, Activ and Metal1 to Metal5 stay
-  under the kit's 35% global minimum over the macro (run fill-1). The chip's
+  under the kit's 35% global minimum over the macro (runs fill-1, fill-2). The chip's
   fill and density check must account for the macro.
 * Crosstalk is outside the sign-off's timing. The router's analysis leaves
   +0.25 ns of setup and +0.074 ns of hold with crosstalk (run crosstalk-2).

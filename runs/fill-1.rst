@@ -146,3 +146,27 @@ filler with its Activ and GatPoly step  32:43      17.8 GB
 Not checked: the kit's fill rules themselves (AFil, GFil, MFil, TM1Fil
 spacing and size) on the filled copy, and the full DRC and LVS of the filled
 copy.
+
+Released layout (run fill-2)
+----------------------------
+
+Run fill-2 is ``make fill-check`` on the final GDS of the released layout (the
+DEF of runs signoff-4 and release-1), after the routed repair had added about
+430 cells. The same rules fail after fill, with the same number of failing
+windows, and every layer's density moves by 0.06 points at most:
+
+========== ============ ============
+layer      fill-1 after fill-2 after
+========== ============ ============
+Activ      31.91%       31.92%
+GatPoly    24.11%       24.08%
+Metal1     27.19%       27.25%
+Metal2     27.06%       27.04%
+Metal3     27.22%       27.22%
+Metal4     32.22%       32.19%
+Metal5     30.50%       30.50%
+TopMetal1  30.44%       30.44%
+TopMetal2  0.00%        0.00%
+========== ============ ============
+
+The coupling estimate was not repeated.

@@ -41,6 +41,7 @@ signoff-4          make signoff, PASS    +0.727    0.000     +0.076    0        
 antenna-2          stricter deck         --        --        --        --         0 a   --
 crosstalk-2        crosstalk, signoff-4  +0.252 x  --        +0.074 x  --         --    --
 views-2            hand-off views        --        --        --        --         --    --
+fill-2             fill, density         --        --        --        --         9 d   --
 release-1          make signoff, release +0.727    0.000     +0.076    0          0     1,577,414
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
@@ -78,6 +79,6 @@ Records:
 * ``antenna-1.rst``: what the antenna repair and check read at the memory pins, and the stricter antenna deck on the final GDS (runs antenna-1 and antenna-2).
 * ``crosstalk-1.rst``: the crosstalk share of slack, the paths it took negative, and the routed repair with crosstalk counted that fixed them (runs crosstalk-1 and crosstalk-2).
 * ``views-1.rst``: the views at the sign-off's corners for every mode, their port timing against the flat block and the chip read (runs views-1 and views-2).
-* ``fill-1.rst``: the kit's fill and density rules on a copy of the final GDS.
+* ``fill-1.rst``: the kit's fill and density rules on a copy of the final GDS (runs fill-1 and fill-2).
 * ``signoff-4.rst``: ``make signoff`` in the frozen outline, with the worst paths, the clock trees and what would grow the margin.
 * ``release-1.rst``: release 1.0, ``make signoff`` with ``--release`` from a clean checkout, signed off.

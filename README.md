@@ -63,9 +63,8 @@ Open, and left to the chip or not checked:
 
 * Density: after the kit's filler on a copy, Activ (31.9%) and Metal1 to
   Metal5 (27 to 32%) stay under the kit's 35% global minimum, and Metal1 to
-  Metal3 have windows under 25% (fill-1, on the GDS of signoff-3; the routed
-  repair since added about 430 cells, and the fill was not run again). The
-  macro is delivered without fill;
+  Metal3 have windows under 25% (fill-1, and fill-2 on the released layout).
+  The macro is delivered without fill;
   the integration notes say where the chip's fill may enter.
 * The sign-off command does not check the inside of the memories. Power and IR
   drop rest on the memories' Liberty views, which give them little internal
