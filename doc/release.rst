@@ -55,7 +55,9 @@ coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
 Open items
 ----------
 
-These stand open in the release and are listed in the README:
+These stand open in the release and are listed in the README. The first is
+the one row of ``signoff/pending``, under the project's own key
+``fill_density``:
 
 * Density. After the kit's filler on a copy, Activ and Metal1 to Metal5 stay
   under the kit's 35% global minimum over the macro (runs fill-1, fill-2). The chip's

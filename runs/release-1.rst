@@ -31,5 +31,7 @@ cycles of update overhead). The views it built equal the committed ones.
 The sign-off command leaves the kit's extra DRC rules out of a release of this
 size. Run signoff-4 ran them on the same layout and passed (3 of 3 items in
 3,048 s). Density is not checked by the sign-off for a block; the kit's fill
-and density rules on a copy are in run fill-1 and stand open. Nothing is listed
-in ``signoff/pending`` or ``tb/pending``.
+and density rules on a copy are in run fill-1 and stand open. They are listed in
+``signoff/pending`` under the project's own key ``fill_density``, added after
+this run; the sign-off command judges no row of the project's own, so the
+verdict is unaffected.

@@ -21,8 +21,9 @@ as that of run signoff-4 (commit 64d2155), and gives **SIGNOFF PASS** from the
 sign-off command with nothing open. The project's
 own checks in that target pass too: the floorplan and chain checks on the final
 layout, the four-state reset run, the scan shift simulation through all eight
-chains, and the throughput figure. `signoff/pending` and `tb/pending` hold no
-row. The RTL is frozen at commit d95dad3 (runs/freeze.rst), and the outline
+chains, and the throughput figure. `signoff/pending` holds one row, under the
+project's own key `fill_density` (the density rules after the kit's fill, below),
+which the sign-off command does not judge; `tb/pending` does not exist. The RTL is frozen at commit d95dad3 (runs/freeze.rst), and the outline
 sized from it is a goal of the locked limits. The figures below are those of
 run signoff-4 (`make signoff SIGNOFF_ARGS=--record`, commit 64d2155), which the release run
 reproduced exactly. The release run leaves out the kit's
