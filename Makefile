@@ -33,9 +33,10 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export PROJECT_DIR := $(PROJECT)
 export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 
-.PHONY: all synth floorplan place cts grt route eco finish skew outline routed-picture congestion-picture views views-check \
+.PHONY: all synth floorplan place cts grt route route-repair finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
-  floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check
+  floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
+  eco1-source eco1-bench
 
 all: place timing
 
@@ -86,19 +87,24 @@ grt:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Repair the routed design in place on the sign-off's extraction, with crosstalk
-# counted, keeping the route before it. make finish then writes the final views.
-eco:
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+# Repair the routed design on the sign-off's extraction, with crosstalk
+# counted. It reads the router's 5_route.odb and writes its own database, which
+# the finishing stage reads.
+route-repair:
 	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
-	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_route_repair.log
 
-# Write the final database, DEF and netlist, then merge the GDS
+# Write the final database, DEF and netlist from the routed repair, then merge
+# the GDS. The flow's own fill step would copy 5_route.odb, so the repaired
+# database takes its place.
 finish:
-	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/5_4_route_repair.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_route_repair.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_route_repair.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
 
 # Measure the clock arrivals at both corners, on the sign-off's extracted wires
 # when SKEW_SPEF_DIR names its parasitics folder
@@ -176,7 +182,7 @@ views-check:
 # checks. Every step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts grt route eco finish views
+	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run; do \
 	  echo "Running make $$target"; \
@@ -297,5 +303,25 @@ unit:
 # Lock, design, testbench, coverage and mutants by the sign-off command
 bench:
 	signoff run signoff/cubeb_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Functional ECO 1, the power sum of the update. The patches in eco/ apply to a
+# copy of the RTL, model, tests and testbench, which gets its own cases and
+# design file; rtl/, tb/, model/ and tests/ stay those of release 1.0.
+ECO1_DIR := build/eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+eco1-source:
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb model tests design.json $(ECO1_SOURCE)/
+	@for patch in eco/*.patch; do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	python3 $(ECO1_SOURCE)/model/gen_cases.py
+	python3 scripts/eco_design.py $(ECO1_SOURCE) > $(ECO1_DIR)/design.json
+
+# Lock, design, testbench, coverage and mutants of the patched copy
+eco1-bench: eco1-source
+	signoff run signoff/cubeb_trk_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1-bench
 
 ci: bench unit ci-flow equivalence early fourstate

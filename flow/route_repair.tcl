@@ -1,4 +1,4 @@
-# Cubeb-TRK repair on the routed design
+# Cubeb-TRK routed repair
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
@@ -39,7 +39,7 @@ proc extract {} {
         [$tech findLayer $layer] setResistance $ohms
     }
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    set raw $::env(RESULTS_DIR)/eco.spef
+    set raw $::env(RESULTS_DIR)/5_4_route_repair.spef
     write_spef $raw
     set channel [open $raw r]
     set text [read $channel]
@@ -47,17 +47,17 @@ proc extract {} {
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
         if {$scaled eq $text} {
-            error "eco: no C_UNIT line to scale in $raw"
+            error "route repair: no C_UNIT line to scale in $raw"
         }
-        set channel [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+        set channel [open $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef w]
         puts -nonewline $channel $scaled
         close $channel
-        read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_route_repair_$corner.spef
     }
 }
 
 proc report_state {label} {
-    puts "eco $label: worst setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+    puts "route repair $label: worst setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
         worst hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -88,9 +88,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Route the touched nets again, repair antennas and fill
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt
+    detailed_route -output_drc $reports/5_4_route_repair_drc.rpt
     if {[repair_antennas]} {
-        detailed_route -output_drc $reports/eco_drc.rpt
+        detailed_route -output_drc $reports/5_4_route_repair_drc.rpt
     }
     check_antennas
     filler_placement $::env(FILL_CELLS)
@@ -104,7 +104,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup < 0 || $hold < 0} {
-    error "eco: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
+    error "route repair: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
 }
 
 # Drop the crosstalk settings again, since the database would keep them
@@ -115,5 +115,7 @@ if {[info exists ::env(PNR_SETUP_TCL)]} {
     source $::env(PNR_SETUP_TCL)
 }
 
-write_db $results/5_route.odb
-write_sdc $results/5_route.sdc
+# Save under the stage's own name, so that the router's 5_route.odb stays as
+# it was and the repair can be run again from it
+write_db $results/5_4_route_repair.odb
+write_sdc $results/5_4_route_repair.sdc

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Cubeb-TRK design file of a patched copy"""
+
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the design file of a patched copy, with every "
+                                     "source, bench and model path pointing into the copy.")
+    parser.add_argument("copy", help="folder of the patched copy, relative to the repository root")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(arguments.copy, "design.json")) as handle:
+        design = json.load(handle)
+
+    # Point the sources, the bench and the model into the copy
+    def moved(path):
+        return os.path.join(arguments.copy, path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+    design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
+    design["model"] = moved(design["model"])
+    print(json.dumps(design, indent=2))
+
+
+if __name__ == "__main__":
+    main()

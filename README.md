@@ -112,7 +112,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one stage of the layout flow, each saving its database; `eco` repairs the routed design with crosstalk counted |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `finish` | one stage of the layout flow, each saving its database; `route-repair` repairs the routed design with crosstalk counted and writes 5_4_route_repair.odb, which `finish` reads |
 | `make timing`, `skew`, `congestion` | slack in every mode, clock arrivals, global-route congestion |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, a Liberty model and an SDC for each mode at slow and fast, netlist, SPEF) |
 | `make views-check` | the views read into a chip top, and the models' port timing against the flat block on the sign-off's parasitics |
