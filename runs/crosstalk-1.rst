@@ -136,9 +136,10 @@ Slacks are in ns. The largest loss on a listed path is now 1.47 ns of setup
 (capture, from ``u_surface_ram0.rdata``) and 0.17 ns of hold, and no path is
 negative with crosstalk in any mode. Setup in shift mode without crosstalk
 fell from +3.18 to +2.56 ns on its worst path, the reset from ``core_rst_n`` to
-the FFT's control registers. The repair also treats nets ahead of set and reset
-pins, which probably changed that net's buffering; the cause was not traced
-further, and the path keeps 2.56 ns.
+the FFT's control registers, and the path keeps 2.56 ns. Run shift-reset
+(``shift-reset.rst``) later traced the fall to five buffers that the repair's
+cure for nets ahead of set and reset pins put on the branch from
+``core_rst_n`` to the reset synchroniser.
 
 What was not analysed
 ---------------------

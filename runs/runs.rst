@@ -82,3 +82,4 @@ Records:
 * ``fill-1.rst``: the kit's fill and density rules on a copy of the final GDS (runs fill-1 and fill-2).
 * ``signoff-4.rst``: ``make signoff`` in the frozen outline, with the worst paths, the clock trees and what would grow the margin.
 * ``release-1.rst``: release 1.0, ``make signoff`` with ``--release`` from a clean checkout, signed off.
+* ``shift-reset.rst``: the shift-mode reset path that lost 0.62 ns in the routed repair, whose cure buffered the net into the reset synchroniser's clears.
