@@ -102,6 +102,8 @@ address        name                access description
 0x0013         ``RESULT_POWER``    R      bits 23:0, power of the peak bin
 0x0014         ``RESULT_PEAK``     R      bits 4:0 bin f, bits 12:8 lane j, bits 18:16 rate index r,
                                           bits 27:24 group g
+0x0015         ``RESULT_SUM``      R      bits 27:0, sum of the powers that the update searched, upper bits
+                                          read 0 (from release 1.1)
 0x1000-0x11FF  ``CODE``            RW     word ``addr[7:0]`` of code bank ``addr[8]``, bits 15:0
 0x2000-0x27FF  ``SURFACE``         R      surface SRAM ``addr[10]``, word ``addr[9:1]``, bits 31:0 for
                                           ``addr[0]`` 0 and bits 63:32 for 1
@@ -110,6 +112,18 @@ address        name                access description
 Every stored register resets to 0. ``ID`` is a constant, and the read-only
 bits of ``CAPTURE`` show the halves, so ``CAPTURE`` reads 0x80 after reset (bit
 7 has no meaning while bit 6 is 0). The results hold until the next start.
+
+``RESULT_SUM`` exists from release 1.1. In release 1.0 the address is not
+listed, and a read of it ends with ``reg_err``. The sum is cleared at start and
+grows during the update as the search adds each power it forms, so a read
+during an update returns the running partial sum. It reads 0 from the start
+until the first pass has ended, because slot 0 is searched during the second
+pass (or during the drain when the update has a single pass). The sum is
+complete once the last slot has been searched, shortly before the other
+results are posted and ``DONE`` is set, and it then holds until the next start.
+Core reset clears it, and a write to it ends with ``reg_err``. The
+specification gives its definition (section Powers) and its largest value
+(section Sizes).
 
 Where requests meet
 -------------------

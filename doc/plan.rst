@@ -32,6 +32,7 @@ pass                     8,192 cycles                 one sample for each cycle
 update                   P = groups x rates passes    P x 8,192 + drain
 drain                    about 560 cycles at L = 12   last unload, FFT, search, interpolation
 full grid                32 passes, about 263,000     block period 491,520 cycles
+power sum (release 1.1)  28 bits, 204,472,320 reached 384 lane passes of 256 x 2,080, see below
 ======================== ============================ ==========================================
 
 The lane count is a parameter of ``cubeb_trk`` and of the model. Three rules
@@ -54,6 +55,37 @@ its 39-step latency), the cross reads and three 8-step divisions. The search
 takes each power as the FFT writes it back, so it adds no scan of its own. At
 L = 12 this is about 560 cycles, inside the 1,500 that the sustained-workload
 target allows.
+
+A full grid searches 8 G passes of L main lanes, which makes 384 lane passes
+at either lane count (32 passes of 12 lanes, or 48 passes of 8 lanes at L = 8,
+G = 6). Over every sample and table address, wI^2 + wQ^2 is at most 2,080, at
+I = Q = -8 and address 85, where (wI, wQ) = (-12, 44). The code only changes
+signs, so the squared magnitude of a lane sum is at most 256^2 x 2,080. By
+Parseval's theorem the 32 exact bins X = DFT / 32 of a lane hold at most the
+energy of its 32 sums divided by 32, which is again 256^2 x 2,080, and the
+power's >> 4 divides it by 256. Without rounding a lane pass thus adds at most
+256 x 2,080 = 532,480, and the update at most 384 x 532,480 = 204,472,320 at
+L = 12 and at L = 8 alike. The test case ``bound`` reaches this value (every
+sample at I = Q = -8 on address 85, an all-zero code and the full grid),
+because all its power falls in bin 0, which the FFT forms without rounding.
+
+Rounding can lift a bin above its exact value, so the width is set by a bound
+that includes it. Every halving and every multiplier rounding moves each part
+by at most half an LSB, and the 12-bit twiddles lie within 2.81 x 10^-4 of
+their exact values. With lane sums of magnitude at most 256 x 45.61 = 11,675.4,
+the FFT output then lies within 15.5 LSB of X in every bin, and the >> 4 lowers
+each part by at most 15/16 of its own LSB. Over the 32 bins of a lane the square
+root of the summed power is at most
+
+::
+
+    (11,675.4 + sqrt(32) x 15.5) / 16 + sqrt(2 x 32) x 15/16 = 742.7
+
+so a lane pass adds at most 551,591 and the update at most 211,810,806, which
+is 79% of 2^28 = 268,435,456 (model self-test, check ``sum bound with rounding
+fits 28 bits``). The exact value alone needs 28 bits, since 2^27 is
+134,217,728. Whether a block can exceed 204,472,320 through rounding is not
+settled: the bound allows it, and no block is known that does.
 
 Data flow
 ---------
@@ -256,12 +288,25 @@ The power of a bin is formed from the upper 12 bits of each part:
 
     P = (re >> 4)^2 + (im >> 4)^2                 (unsigned, at most 2^23)
 
+From release 1.1 the update also adds up every power that the search forms,
+over every pass n of the update, the main lanes k = 1 to L and all 32 bins:
+
+::
+
+    SUM = sum of P(n, k, f)                       (unsigned, 28 bits, never wraps)
+
+Nothing is rounded or dropped in the sum. The guard lanes and the cross reads
+add nothing to it. Divided by 32 L times the number of passes, it gives the
+mean power of a bin, against which you can set ``RESULT_POWER`` as a
+peak-to-mean ratio.
+
 Peak search
 ~~~~~~~~~~~
 
 The search of slot n scans the main lanes k = 1 to L, in each lane words u = 0
-to 15, and in each word bits [31:0] before bits [63:32]. The first value sets
-the pass maximum, and a later value replaces it only when strictly larger. The
+to 15, and in each word bits [31:0] before bits [63:32]. Each value scanned is
+added to SUM (release 1.1) as the search takes it. The first value sets the
+pass maximum, and a later value replaces it only when strictly larger. The
 pass maximum (k, f, P0) then gets its cross:
 
 ============ ============================================ =====================================
@@ -319,6 +364,11 @@ chips as d is found from the middle-of-block code phase
     RESULT_DOPPLER = 256 fs + off_doppler        (1/256 bin, fs = f - 32 for f >= 16, else f)
     RESULT_RATE = 256 r + off_rate               (1/256 rate step)
     RESULT_POWER = P0
+    RESULT_SUM = SUM                             (release 1.1)
+
+``RESULT_SUM`` is cleared at start and holds the powers of slots 0 to n once
+slot n has been searched, so it is complete after the search of the last slot.
+It does not depend on the winner.
 
 Bins are 250 Hz apart, and a positive bin is a carrier above ``CARR_FREQ``.
 
