@@ -36,7 +36,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 .PHONY: all synth floorplan place cts grt route route-repair finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
-  eco1-source eco1-bench
+  eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit
 
 all: place timing
 
@@ -191,10 +191,12 @@ signoff:
 	python3 scripts/signoff_figures.py $(SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	exit $$status
 
-# Check the floorplan and the scan chains on the final layout
+# Check the floorplan and the scan chains on the final layout, each chain at
+# its stated length
+CHAIN_LENGTHS := 737 737 737 737 737 737 736 144
 final-checks:
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/6_final.odb CHECK_CHAIN_LENGTHS="$(CHAIN_LENGTHS)"
 
 # Run the kit's antenna deck in its stricter form on the final GDS (about 15 minutes)
 ANTENNA_GDS ?= $(RESULTS)/6_final.gds
@@ -254,8 +256,9 @@ floorplan-check:
 
 # Check the scan chains
 CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_CHAIN_LENGTHS ?=
 chain-check:
-	CHECK_ODB=$(CHECK_ODB) $(PINNED) $(PNR_CMD) scripts/chain_check.tcl > $(REPORTS)/chain_check.rpt 2>&1; \
+	CHECK_ODB=$(CHECK_ODB) CHECK_CHAIN_LENGTHS="$(CHECK_CHAIN_LENGTHS)" $(PINNED) $(PNR_CMD) scripts/chain_check.tcl > $(REPORTS)/chain_check.rpt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|chain check)' $(REPORTS)/chain_check.rpt; exit $$status
 
 # Lay out through global placement and check it, for CI
@@ -320,8 +323,67 @@ eco1-source:
 	python3 $(ECO1_SOURCE)/model/gen_cases.py
 	python3 scripts/eco_design.py $(ECO1_SOURCE) > $(ECO1_DIR)/design.json
 
-# Lock, design, testbench, coverage and mutants of the patched copy
+# Synthesize the patched copy, for the sign-off's equivalence check, and the
+# ECO's own logic, which the layout step joins to the released design
+ECO1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/eco1
+ECO1_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/eco1
+ECO1_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/eco1
+eco1-synth: eco1-source
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=eco1 \
+	  DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DIR)/design.json)"
+	$(call ECO_SYNTH,cubeb_eco1_logic,constraints/eco1_logic.sdc,$(ECO1_DIR)/logic.v,eco/cubeb_eco1_logic.sv) \
+	  > $(ECO1_LOGS)/eco1_logic_synth.log 2>&1 || { tail -5 $(ECO1_LOGS)/eco1_logic_synth.log; exit 1; }
+	python3 scripts/eco_import.py $(ECO1_DIR)/logic.v --registers $(ECO1_RESULTS)/1_2_yosys.v u_peak.power_sum \
+	  > $(ECO1_DIR)/logic.tcl
+
+# Apply the ECO to the released database, then write its final database, DEF,
+# netlist and GDS as the flow's finishing stage does
+eco1: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	set -o pipefail; RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) START_ODB=$(RESULTS)/6_final.odb \
+	  ECO_LOGIC_TCL=$(ECO1_DIR)/logic.tcl PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/6_0_eco1.log
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco1 eco1-finish
+
+eco1-finish:
+	$(ORFS) do-6_report do-gds
+
+# Write the ECO's hand-off views into a folder of their own
+ECO1_VIEW_DIR := $(PROJECT)/build/views-eco1
+eco1-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=eco1 VIEW_DIR=$(ECO1_VIEW_DIR)
+
+# Run the project's own checks on the ECO layout: floorplan, chains at their
+# stated lengths (the ECO's 28 flops join chain 5), the four-state reset run
+# and the scan shift on its final netlist
+ECO1_CHAIN_LENGTHS := 737 737 737 737 737 765 736 144
+eco1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(ECO1_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=eco1 CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(ECO1_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-eco1 FOURSTATE_RTL=$(PROJECT)/$(ECO1_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-eco1 || status=1; \
+	exit $$status
+
+# Run the ECO's sign-off; pass --record or --release in ECO1_SIGNOFF_ARGS
+ECO1_SIGNOFF_OUT := build/signoff/eco1
+ECO1_SIGNOFF_ARGS ?=
+eco1-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(ECO1_SIGNOFF_ARGS)
+
+# Lock, design, testbench, coverage and mutants of the patched copy, and its
+# model's tests
 eco1-bench: eco1-source
 	signoff run signoff/cubeb_trk_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1-bench
 
-ci: bench unit ci-flow equivalence early fourstate
+eco1-unit: eco1-source
+	python3 $(ECO1_SOURCE)/model/test_model.py
+
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate

@@ -68,6 +68,15 @@ proc output_net {inst} {
     return ""
 }
 
+# Take the stated chain lengths, when given
+set stated ""
+if {[info exists ::env(CHECK_CHAIN_LENGTHS)] && $::env(CHECK_CHAIN_LENGTHS) ne ""} {
+    set stated $::env(CHECK_CHAIN_LENGTHS)
+    if {[llength $stated] != 8} {
+        error "chain check: CHECK_CHAIN_LENGTHS names [llength $stated] lengths, not 8"
+    }
+}
+
 # Walk each chain from its scan input to its scan output
 set on_chain [dict create]
 for {set index 0} {$index < 8} {incr index} {
@@ -103,6 +112,10 @@ for {set index 0} {$index < 8} {incr index} {
         set net [output_net $object]
     }
     verdict [expr {$broken eq ""}] "chain $index from scan_in\[$index\] to scan_out\[$index\], $length flops[expr {$broken eq "" ? "" : ": $broken"}]"
+    if {$stated ne ""} {
+        set want [lindex $stated $index]
+        verdict [expr {$length == $want}] "chain $index holds $length flops, $want stated"
+    }
     verdict [expr {$foreign == 0}] "chain $index on $clock alone ($foreign flops on another clock)"
     if {$last ne ""} {
         verdict [expr {![string match *stage1_q* [$last getName]]}] \
@@ -118,6 +131,17 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$missing == 0}] "every scan flop on a chain ($missing left out)"
+
+# Check that every flop is a scan flop, since synthesis maps to plain flops and
+# only the layout swaps them, so a flop added later can miss the swap
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] && ![string match sg13g2_sdf* $master]} {
+        lappend plain [$inst getName]
+    }
+}
+verdict [expr {[llength $plain] == 0}] "every flop a scan flop ([llength $plain] plain[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}])"
 
 puts "chain check: $failures failed"
 exit [expr {$failures > 0}]
