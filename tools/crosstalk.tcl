@@ -178,6 +178,22 @@ foreach row [lrange $rows 0 [expr {max($stage_count, $negative) - 1}]] {
 close $report
 puts "wrote the stages of the worst paths to $stem.stages"
 
+# Time the squarers of the search, which the read data of the surface
+# memories feed, without and with crosstalk
+set squarer_pins [get_pins -quiet {u_peak.square_*/D}]
+if {[llength $squarer_pins] == 0} { error "no squarer register input found" }
+set squarers {}
+foreach terms {0 1} {
+    set_signoff_parts -crosstalk_terms $terms
+    set path [lindex [find_timing_paths -path_delay $side -to $squarer_pins] 0]
+    if {$path eq ""} { error "no $side path to the squarers" }
+    lappend squarers [ns [$path slack]] [name [get_property $path startpoint]] [name [$path pin]]
+}
+set_signoff_parts -crosstalk_terms 1
+lassign $squarers without_slack without_start without_end with_slack with_start with_end
+puts "SQUARERS $mode $corner $check without $without_slack ($without_start to $without_end)\
+    with $with_slack ($with_start to $with_end)"
+
 # Report the worst path of each setting
 set_signoff_parts -crosstalk_terms 0
 report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 4 > $stem.without.rpt

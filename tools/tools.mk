@@ -53,8 +53,14 @@ crosstalk:
 	      XTALK_SPEF_DIR=$(XTALK_SPEF_DIR) taskset -c $(XTALK_CPUS) $(PNR_CMD) -threads 4 \
 	      tools/crosstalk.tcl > $(XTALK_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { echo "FAIL  crosstalk of $$mode at the $$corner corner"; tail -3 $(XTALK_DIR)/$${mode}_$$corner.log; status=1; continue; }; \
-	    grep '^XTALK' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
+	    grep -E '^(XTALK|SQUARERS)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	exit $$status
 .PHONY: crosstalk
+
+# Synthesize the own logic of a functional ECO on its own: $(1) top, $(2) SDC,
+# $(3) netlist, $(4) sources
+ECO_SYNTH = $(PINNED) $(SYNTH_TOOL) --threads $(THREADS) \
+  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(addprefix --dont-use ,$(DONT_USE_CELLS) 'sg13g2_sdf*') --same-polarity --top $(1) --sdc $(2) -o $(3) $(4)

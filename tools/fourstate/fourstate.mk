@@ -1,8 +1,13 @@
 # Four-state reset test
 
 FOURSTATE_SEED ?= 1
+FOURSTATE_NETLIST ?=
+FOURSTATE_BUILD ?=
+FOURSTATE_RTL ?=
 
 fourstate:
-	SEED=$(FOURSTATE_SEED) tools/fourstate/run.sh
+	SEED=$(FOURSTATE_SEED) $(if $(FOURSTATE_NETLIST),NETLIST=$(FOURSTATE_NETLIST)) \
+	  $(if $(FOURSTATE_BUILD),BUILD_DIR=$(FOURSTATE_BUILD)) $(if $(FOURSTATE_RTL),RTL_DIR=$(FOURSTATE_RTL)) \
+	  tools/fourstate/run.sh
 
 .PHONY: fourstate

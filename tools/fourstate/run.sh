@@ -9,6 +9,7 @@ build=${BUILD_DIR:-$root/build/fourstate}
 seed=${SEED:-1}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 netlist=${NETLIST:-$root/build/flow/results/ihp-sg13g2/cubeb_trk/base/1_2_yosys.v}
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
 passed=0
@@ -78,14 +79,14 @@ count_case() {
 }
 
 # Check the RTL
-write_list "$build/rtl.f" "$root/rtl"
+write_list "$build/rtl.f" "$rtl"
 run_case rtl "$build/rtl.f"
 count_case rtl
 
 # Take the reset off irq_done in a copy of the RTL, which the check must refuse
 bug=$build/rtl_irq_done_reset
 rm -rf "$bug"
-cp -r "$root/rtl" "$bug"
+cp -r "$rtl" "$bug"
 if patch -p1 -s -d "$bug" --no-backup-if-mismatch <"$here/irq_done_reset.patch" \
      >"$build/patch.log" 2>&1; then
   write_list "$build/bug.f" "$bug"
@@ -99,13 +100,13 @@ if patch -p1 -s -d "$bug" --no-backup-if-mismatch <"$here/irq_done_reset.patch" 
     failed=$((failed + 1))
   fi
 else
-  echo "FAIL the test bug did not apply to rtl/ (see $build/patch.log)"
+  echo "FAIL the test bug did not apply to $rtl (see $build/patch.log)"
   failed=$((failed + 1))
 fi
 
 # Check the synthesized netlist, where synthesis has made one
 if [ -f "$netlist" ]; then
-  newer=$(find "$root/rtl" -name '*.sv' -newer "$netlist" | head -1)
+  newer=$(find "$rtl" -name '*.sv' -newer "$netlist" | head -1)
   if [ -n "$newer" ]; then
     echo "INFO the netlist is older than $(basename "$newer"), so it may not match the RTL"
   fi
