@@ -178,17 +178,20 @@ views-check:
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
-# Rebuild from the RTL to the GDS, then run the sign-off and the project's own
-# checks. Every step runs, and any failure fails the target at the end.
+# Rebuild release 1.0 from the RTL to the GDS, then apply ECO 1 to it, and run
+# both sign-offs and the project's own checks on both layouts. Every step runs,
+# and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
+	$(MAKE) --no-print-directory eco1-synth eco1 eco1-views
 	@status=0; \
-	for target in final-checks fourstate scan-shift signoff-run; do \
+	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
 	python3 scripts/signoff_figures.py $(SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
+	python3 scripts/signoff_figures.py $(ECO1_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	exit $$status
 
 # Check the floorplan and the scan chains on the final layout, each chain at

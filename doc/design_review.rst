@@ -100,3 +100,46 @@ L = 12 against 1,500), the area (macros 956,869 um2, 33.7% of a 1,995 x 1,425
 um core), the widest macro row (1,806 um), the pin counts for each edge, the
 port budgets (2.6 ns in, 4.2 ns out), the 512x64 read with an early SRAM clock,
 and the grid layers (SRAM obstructions stop at Metal4).
+
+Release 1.1
+-----------
+
+The power sum of release 1.1 was reviewed against the requirements and the
+plan before the change was made. It is a functional ECO on the released
+layout, so the review looked for ways in which the ECO could pass every check
+and still be wrong, or disturb what 1.0 had closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Synthesis maps the new flops to plain flops, and the flow swaps flops for scan flops only after the floorplan, while the chain check counted only scan flops. An ECO could leave its flops off every chain with every check passing.
+     - serious
+     - The ECO creates its 28 flops as scan flops (sg13g2_sdfrbpq_1) on the scan enable of the search and stitches them into chain 5. The chain check fails on any plain flop of the design and on a chain whose length differs from the stated one (737 on chains 0 to 4, 765 on chain 5, 736 and 144 after the ECO).
+     - Chain check on a copy of the ECO database with one plain flop added (fails, run eco1-chain); chain check and scan shift through all eight chains on the ECO layout (``make eco1-checks``)
+   * - E2
+     - A whole-cone copy of the read-data mux rewires the read-data nets of the surface memories, which carry the worst crosstalk path, and drops the 1.0 repairs on the read path (one such path was -0.057 ns before that repair).
+     - serious
+     - The ECO's logic joins at the inputs of the 29 answer registers (``cack_rdata[27:0]``, ``cack_err``): the sum is ORed into the 1.0 data and the error is masked on a read of 0x0015, each joining cell beside its register. The 1.0 cones stay, and during the ECO's repair every start cell and every net that the ECO does not change is held.
+     - The nets-rerouted goal of the ECO's sign-off; the crosstalk timing of the squarers before and after the ECO (runs crosstalk-3 and crosstalk-4)
+   * - E3
+     - The routed repair resizes and moves start cells (227 resized in 1.0), which fails frozen placement.
+     - serious
+     - Every start cell is locked and kept from sizing through the ECO's legalisation and repair, so the repair adds buffers and sizes only new cells.
+     - The frozen placement check and the goals on cells moved (0) and cells resized (0) in the ECO's sign-off
+   * - E4
+     - A sum sized at 2^23 per bin leaves upper bits that no input can set and no test can reach.
+     - minor
+     - The sizes table derives the largest sum from the largest broadcast sample, the lane sum and the FFT's scaling: 204,472,320, or 211,810,806 with the rounding, so the register has 28 bits.
+     - Model test of the bound; bench run ``test=cases`` with the case ``bound``, which reaches 204,472,320
+   * - E5
+     - CI without coverage and mutants on the patched copy leaves the new logic's tests unjudged until sign-off.
+     - minor
+     - CI runs the ECO configuration's lock, design, bench, coverage and mutants on the patched copy, and the patched model's tests (``make eco1-bench eco1-unit``).
+     - CI

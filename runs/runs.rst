@@ -43,6 +43,19 @@ crosstalk-2        crosstalk, signoff-4  +0.252 x  --        +0.074 x  --       
 views-2            hand-off views        --        --        --        --         --    --
 fill-2             fill, density         --        --        --        --         9 d   --
 release-1          make signoff, release +0.727    0.000     +0.076    0          0     1,577,414
+shift-reset        shift reset traced    --        --        --        --         --    --
+repair-1, -2       routed repair twice   +0.085 x  --        +0.071 x  --         --    1,577,414
+eco1-1 to -3       ECO, stopped          -0.361 x  --        +0.071 x  --         --    --
+eco1-4             ECO, 542 cells        +0.072 x  --        +0.070 x  --         0 r   --
+eco1-5             ECO, 304 cells, kept  +0.066 x  --        +0.071 x  --         0 r   1,581,790
+eco1-try1          sign-off, no decks    +0.727    0.000     +0.076    --         --    1,581,790
+eco1-6, -7         ECO, nets held        +0.088 x  --        +0.071 x  --         0 r   --
+eco1-8, -9         ECO again, same DEF   +0.066 x  --        +0.071 x  --         0 r   1,581,790
+eco1-chain         chain check, fault    --        --        --        --         --    --
+crosstalk-3        crosstalk, release-1  +0.252 x  --        +0.074 x  --         --    --
+crosstalk-4        crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
+views-3            ECO views             --        --        --        --         --    --
+eco1-signoff-1     ECO sign-off, PASS    +0.727    0.000     +0.076    0          0     1,581,790
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -83,3 +96,5 @@ Records:
 * ``signoff-4.rst``: ``make signoff`` in the frozen outline, with the worst paths, the clock trees and what would grow the margin.
 * ``release-1.rst``: release 1.0, ``make signoff`` with ``--release`` from a clean checkout, signed off.
 * ``shift-reset.rst``: the shift-mode reset path that lost 0.62 ns in the routed repair, whose cure buffered the net into the reset synchroniser's clears.
+* ``route-repair.rst``: the routed repair in a stage of its own, run twice with the DEF of release-1 both times (runs repair-1, repair-2).
+* ``eco1.rst``: the power-sum ECO of release 1.1 on the released layout, its frozen figures and goals, timing, power and drop before and after, chain lengths, crosstalk, views, and what failed on the way (runs repair-1 to eco1-signoff-1).

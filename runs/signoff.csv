@@ -15,3 +15,19 @@ cubeb_trk,synth_cells,28642
 cubeb_trk,timed_endpoints,40892
 cubeb_trk,update_overhead_cycles,567
 cubeb_trk,wire_length_um,1.816e+06
+cubeb_trk-eco1,bench_update_cycles,262711
+cubeb_trk-eco1,bench_update_passes,32
+cubeb_trk-eco1,cell_area_um2,624921
+cubeb_trk-eco1,core_area_um2,2.86753e+06
+cubeb_trk-eco1,die_area_um2,2.94227e+06
+cubeb_trk-eco1,excepted_endpoints,4518
+cubeb_trk-eco1,exceptions,17
+cubeb_trk-eco1,hold_slack_ns,0.076294
+cubeb_trk-eco1,max_delays_ns,8.146
+cubeb_trk-eco1,period_ns,8.146
+cubeb_trk-eco1,power_mw,21.1635
+cubeb_trk-eco1,setup_slack_ns,0.727185
+cubeb_trk-eco1,synth_cells,28900
+cubeb_trk-eco1,timed_endpoints,41172
+cubeb_trk-eco1,update_overhead_cycles,567
+cubeb_trk-eco1,wire_length_um,1.85989e+06

@@ -14,14 +14,16 @@ PERIODS = {
 CHECKS = ["setup", "hold", "output_max", "output_min"]
 
 
-def read_rows(paths):
+def read_rows(paths, reference=()):
     rows = defaultdict(dict)
-    for path in paths:
+    for path in list(paths) + list(reference):
         with open(path) as handle:
             for fields in csv.reader(handle, delimiter="\t"):
                 if len(fields) != 8:
                     sys.exit(f"views_compare: unparsed line in {path}: {fields}")
                 side, mode, corner, port, clock, check, kind, value = fields
+                if path in reference:
+                    side = "flat"
                 rows[(mode, corner, port, clock, check)][side] = (kind, float(value))
     return rows
 
@@ -30,9 +32,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+")
     parser.add_argument("--share", type=float, default=0.02, help="allowed share of the period")
+    parser.add_argument("--reference", nargs="+", default=[],
+                        help="model tables of another release, which take the place of the flat side")
     args = parser.parse_args()
 
-    rows = read_rows(args.tables)
+    rows = read_rows(args.tables, args.reference)
     worst = {}
     counts = defaultdict(int)
     over = []
