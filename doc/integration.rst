@@ -92,6 +92,38 @@ through a two-stage synchroniser inside the macro, so you can release them at
 any time. In ``scan_mode`` the synchronisers are bypassed and the tester drives
 the resets directly.
 
+A reset pulse may be shorter than a clock cycle, down to the minimum of the
+interface guide. Each pin reaches both stages of its synchroniser through
+buffers, and the pulse must arrive there as wide as the flop's reset pin needs,
+which the kit's Liberty gives for ``sg13g2_sdfrbpq_1`` against the pin's
+transition. On the way the pulse loses the difference between its latest
+falling and its earliest rising arrival. At the slow corner, with the derates of
+the block's constraints and an ``sg13g2_buf_4`` driving the pin (run
+reset-pulse):
+
+============== ================= ========== =========== ======== =========
+pin            arrival at the    transition pulse width lost on  needed at
+               synchroniser                 of the flop the way  the pin
+============== ================= ========== =========== ======== =========
+``core_rst_n`` 0.755 to 1.005 ns 0.087 ns   0.268 ns    0.074 ns 0.342 ns
+``host_rst_n`` 0.201 to 0.242 ns 0.136 ns   0.336 ns    0.003 ns 0.339 ns
+============== ================= ========== =========== ======== =========
+
+The minimum of 0.5 ns leaves about 0.16 ns for a slower edge at the pin than
+the constraints assume. A timed simulation of the routed netlist at the slow
+corner agrees: a 0.15 ns pulse did not reach the core's first stage, a 0.2 ns
+pulse reached all four synchroniser flops narrower than they need, and 0.5 ns
+pulses at eight phases of each clock reset both domains.
+
+Behind each synchroniser the reset lasts at least one clock cycle. The core's
+tree releases its 874 reset pins 2.402 to 6.306 ns after the clock edge, with
+transitions up to 0.473 ns, for which a pin needs at most 0.793 ns. The host's
+tree releases 93 pins 1.261 to 2.205 ns after its edge, and a pin needs at most
+0.589 ns. In ``scan_mode`` the pins reach every flop directly, 0.755 to 5.034 ns
+after the edge at ``core_rst_n``, and the widest pulse needed is 0.933 ns
+(``u_capture.count_q[6]``), within the 1 ns that the interface guide asks of
+the tester. ``make reset-width`` times these figures again on a new layout.
+
 Port budgets
 ------------
 

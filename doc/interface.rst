@@ -183,3 +183,12 @@ request raised as ``core_rst_n`` rises           A request raised in the first h
 
 While the core is in reset, strobes are ignored and no block is captured. While
 the host side is in reset, ``reg_req`` is ignored.
+
+Hold ``core_rst_n`` or ``host_rst_n`` low for at least 0.5 ns. The pulse need
+not span a clock edge. It clears both stages of the domain's reset
+synchroniser, and the domain then stays in reset until the second edge of its
+clock after the pin rises, so every register of the domain is reset for more
+than one clock cycle. A shorter pulse may not clear the synchroniser, and the
+domain may then not be reset at all, or leave reset one edge early. In scan
+mode the pins reach every register past the synchronisers, and you must hold
+them low for at least 1 ns.

@@ -98,3 +98,4 @@ Records:
 * ``shift-reset.rst``: the shift-mode reset path that lost 0.62 ns in the routed repair, whose cure buffered the net into the reset synchroniser's clears.
 * ``route-repair.rst``: the routed repair in a stage of its own, run twice with the DEF of release-1 both times (runs repair-1, repair-2).
 * ``eco1.rst``: the power-sum ECO of release 1.1 on the released layout, its frozen figures and goals, timing, power and drop before and after, chain lengths, crosstalk, views, and what failed on the way (runs repair-1 to eco1-signoff-1).
+* ``reset-pulse.rst``: core and host resets shorter than a clock cycle on the released netlist, the first synchroniser stage that only the mutant build left set, and the shortest reset the block accepts.
