@@ -297,6 +297,9 @@ include tools/fourstate/fourstate.mk
 # Scan shift simulation of the stitched netlist
 -include scripts/scan_shift/scan_shift.mk
 
+# Short core and host resets, simulated and timed at the reset pins
+-include scripts/reset_pulse/reset_pulse.mk
+
 # Model, unit tests and the top-level smoke test
 unit:
 	python3 model/test_model.py

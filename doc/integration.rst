@@ -228,7 +228,9 @@ Test
 
 Full scan is stitched by location into eight chains: chains 0 to 6 on
 ``core_clk`` (736 or 737 flops each) and chain 7 on ``host_clk`` (144 flops).
-``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
+``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. In release 1.1 the
+28 flops of the power sum join chain 5, which then holds 765 flops, so a shift
+of 1.1 takes 765 cycles.
 
 ========== ============= =========== ======================
 mode       ``scan_mode`` ``scan_en`` clocks
@@ -241,3 +243,27 @@ capture    1             0           functional periods
 The memories are idle while ``scan_mode`` is 1, and their BIST ports are tied
 off. ``make scan-shift`` simulates a shift through every chain on the final
 netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of 1.0 with a functional ECO that adds the register
+``RESULT_SUM``. Its pins, pin order, outline and every cell of 1.0 keep their
+places, so the macro fits the chip exactly as 1.0 does. You take its views
+from ``views-eco1/`` (abstract and the six timing models, committed) and
+``build/views-eco1/`` (``make eco1-views``: GDS, netlist, parasitics and
+constraints by mode), in the same roles as the views of 1.0 above.
+
+The abstract of 1.1 equals that of 1.0 byte for byte, antenna figures
+included. Its models differ from those of 1.0 by at most 0.033 ns on any port
+check, at ``irq_status[0]`` at the slow corner, and lie within 0.117 ns of the
+flat block on its sign-off parasitics (run views-3). The clock insertion delay
+at the core registers is 1.659 ns at the slow corner against 1.657 ns in 1.0,
+and the power estimate is 21.2 mW against 20.9 mW (run eco1-signoff-1). The
+port budgets, grid, fill and antenna notes above hold for 1.1 as they stand.
+The reset pins of 1.1, timed on its sign-off parasitics (``make reset-width``,
+run reset-width-eco1), need the same 0.342 ns (core) and 0.339 ns (host) at the
+slow corner, since the ECO leaves the branches into both synchronisers as they
+were. Its 28 flops add reset pins behind the core synchroniser (902 in all),
+and in scan mode the widest pulse needed grows to 0.955 ns, at
+``u_peak.power_sum[14]``, still within the 1 ns that the interface guide asks.
