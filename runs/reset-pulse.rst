@@ -207,3 +207,15 @@ first patch alone only as far as the mutants. The host resets of the ``resets``
 run end at random times, the shortest after 0.893 ns with seed 4, and their
 delays allow one below 0.5 ns with another seed. A host reset of exactly 0.5 ns
 is applied only by ``make reset-pulse``.
+
+On the ECO of release 1.1
+-------------------------
+
+Run reset-width-eco1 timed the reset pins of the ECO layout on its sign-off
+parasitics (``make reset-width`` with the ECO's netlist and parasitics, 8
+passed). The pins need the same 0.342 ns (core) and 0.339 ns (host) at the slow
+corner. The core tree now has 902 reset pins, released 2.403 to 6.497 ns after
+the clock edge, and in scan mode the widest pulse needed is 0.955 ns, at
+``u_peak.power_sum[14]``, against 0.933 ns in 1.0. The bench change of this run
+is ``eco/04-short-reset-bench.patch`` in release 1.1, where the patched copy's
+design, bench, coverage and mutant checks pass (28 of 30, 19 of 20).

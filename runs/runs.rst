@@ -56,6 +56,8 @@ crosstalk-3        crosstalk, release-1  +0.252 x  --        +0.074 x  --       
 crosstalk-4        crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
 views-3            ECO views             --        --        --        --         --    --
 eco1-signoff-1     ECO sign-off, PASS    +0.727    0.000     +0.076    0          0     1,581,790
+reset-pulse        short resets          --        --        --        --         --    --
+reset-width-eco1   reset pins, ECO       --        --        --        --         --    --
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
