@@ -1,5 +1,69 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Cubeb-TRK adds one result to release 1.0: ``RESULT_SUM`` at
+register address 0x0015, the sum of the powers of every bin that the peak
+search scans in an update (specification, sections Powers and Sizes; interface
+guide, Registers). With ``RESULT_POWER`` it gives the update's peak-to-mean
+ratio. No port, pin or clock changes, and the register map of 1.0 is unchanged
+otherwise. A host can tell the releases apart only by this address, which 1.0
+answers with ``reg_err``, because ``ID`` stays the same.
+
+The change is a functional ECO on the layout of 1.0. The RTL, model, tests and
+testbench of 1.0 stay as they are, and ``eco/`` holds the patches of release
+1.1 and the ECO's own logic. ``make signoff`` rebuilds the 1.0 layout, applies
+the ECO to it (``make eco1``, ``flow/eco1.tcl``) and signs off both, the ECO
+with ``signoff/cubeb_trk_eco1.toml``, which includes the same locked limits,
+freezes ports, pins, pin order, outline and placement against the released
+DEF, and sets goals on the cells and nets that the ECO may change.
+
+Release 1.1 is commit 857f73e. The release run release-3, ``make signoff
+SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release`` from a clean checkout of
+that commit, rebuilt the 1.0 layout byte for byte, applied the ECO, and gave
+SIGNOFF PASS with nothing open on both configurations, and the project's own
+checks in that target pass on both layouts. It leaves out the kit's extra DRC
+rules, as the sign-off command does for a release of over 10,000 cells, and run
+eco1-signoff-1 ran them on the same ECO layout and passed. The record of the ECO
+is ``runs/eco1.rst`` and that of the release run ``runs/release-11.rst``.
+
+============================== =====================================================
+view of release 1.1            where
+============================== =====================================================
+abstract with antenna figures  ``views-eco1/cubeb_trk.lef``, committed, equal to 1.0's
+timing models, 3 modes x 2     ``views-eco1/cubeb_trk_MODE_CORNER.lib``, committed
+corners
+layout, netlist, parasitics,   ``build/views-eco1/`` from ``make eco1-views``, not
+constraints by mode            committed
+============================== =====================================================
+
+============================== ===========================================
+figure of release 1.1          value (run eco1-signoff-1)
+============================== ===========================================
+worst setup slack              +0.727 ns (func, capture), +2.356 ns (shift)
+worst hold slack               +0.076 ns, fast corner
+die                            2,021.76 x 1,455.30 um, 2,942,267 um2, as 1.0
+cells                          28,900 synthesized, 35,676 placed
+ECO                            304 cells added, 0 moved, removed or resized,
+                               540 nets rerouted
+power                          21.2 mW, estimate
+static drop                    0.128% on VDD, 0.096% on VSS, estimate
+update overhead                567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
+============================== ===========================================
+
+The open items of 1.0 below stand for 1.1 too, with these changes and
+additions: the fill and the stricter antenna deck were not run on the ECO's
+GDS; the sum's width rests on a bound with rounding (211,810,806 under
+2^28), and whether a block can exceed the 204,472,320 of the case ``bound``
+is not settled; the router moved 155 nets that the ECO did not change, 10
+of them clock leaf nets; with crosstalk the ECO's own adder keeps +0.220 ns
+in capture mode (run crosstalk-4).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Cubeb-TRK is commit 0200168. Its layout is the one that
 ``make signoff`` rebuilds from that commit, and it is the same DEF as the
@@ -14,7 +78,7 @@ command does for a release of over 10,000 cells, and run signoff-4 ran them on
 the same layout and passed.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the specification and interface guide, the reference model,
 the RTL (frozen at commit d95dad3), the testbench and unit tests, the
@@ -37,7 +101,7 @@ The integration notes say which view serves which mode and corner, and what
 the chip must provide around the macro.
 
 Figures
--------
+~~~~~~~
 
 ============================== ===========================================
 figure                         value (run signoff-4)
@@ -53,7 +117,7 @@ coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
 ============================== ===========================================
 
 Open items
-----------
+~~~~~~~~~~
 
 These stand open in the release and are listed in the README. The first is
 the one row of ``signoff/pending``, under the project's own key

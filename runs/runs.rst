@@ -58,6 +58,8 @@ views-3            ECO views             --        --        --        --       
 eco1-signoff-1     ECO sign-off, PASS    +0.727    0.000     +0.076    0          0     1,581,790
 reset-pulse        short resets          --        --        --        --         --    --
 reset-width-eco1   reset pins, ECO       --        --        --        --         --    --
+release-2          1.0 and ECO, release  +0.727    0.000     +0.076    0          0     1,581,790
+release-3          release 1.1           +0.727    0.000     +0.076    0          0     1,581,790
 ================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -101,3 +103,4 @@ Records:
 * ``route-repair.rst``: the routed repair in a stage of its own, run twice with the DEF of release-1 both times (runs repair-1, repair-2).
 * ``eco1.rst``: the power-sum ECO of release 1.1 on the released layout, its frozen figures and goals, timing, power and drop before and after, chain lengths, crosstalk, views, and what failed on the way (runs repair-1 to eco1-signoff-1).
 * ``reset-pulse.rst``: core and host resets shorter than a clock cycle on the released netlist, the first synchroniser stage that only the mutant build left set, and the shortest reset the block accepts.
+* ``release-11.rst``: release 1.1, ``make signoff`` with ``--release`` on both configurations from clean checkouts (runs release-2 and release-3).

@@ -11,69 +11,100 @@ eight SRAMs.
 
 <img src="runs/routed.png" width="480" alt="Routed layout of cubeb_trk, release 1.0">
 
-The routed layout of release 1.0 (run signoff-4, `make routed-picture`).
+The routed layout of release 1.0 (run signoff-4, `make routed-picture`). The
+ECO of release 1.1 adds 304 cells to it and moves none.
+
+## Releases
+
+| release | what | layout | signed off by |
+|---|---|---|---|
+| 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
+| 1.0 | the tracker | `make synth` to `make finish` | run release-1, commit 0200168, SIGNOFF PASS |
+
+`make signoff` from a clean checkout rebuilds the 1.0 layout (the same DEF as
+release-1), applies ECO 1 to it, writes the views of both, and runs the sign-off
+command on both configurations (`signoff/cubeb_trk.toml` and
+`signoff/cubeb_trk_eco1.toml`) and the project's own checks on both layouts:
+the floorplan and chain checks, the four-state reset run, the scan shift
+through all eight chains and the throughput figure. The release notes are in
+[doc/release.rst](doc/release.rst), and the ECO's record is
+[runs/eco1.rst](runs/eco1.rst).
 
 ## Targets and results
 
-Release 1.0 is commit 0200168. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of that commit (run release-1) rebuilds its layout, the same DEF
-as that of run signoff-4 (commit 64d2155), and gives **SIGNOFF PASS** from the
-sign-off command with nothing open. The project's
-own checks in that target pass too: the floorplan and chain checks on the final
-layout, the four-state reset run, the scan shift simulation through all eight
-chains, and the throughput figure. `signoff/pending` holds one row, under the
-project's own key `fill_density` (the density rules after the kit's fill, below),
-which the sign-off command does not judge; `tb/pending` does not exist. The RTL is frozen at commit d95dad3 (runs/freeze.rst), and the outline
-sized from it is a goal of the locked limits. The figures below are those of
-run signoff-4 (`make signoff SIGNOFF_ARGS=--record`, commit 64d2155), which the release run
-reproduced exactly. The release run leaves out the kit's
-extra DRC rules, as the sign-off command does for a release of over 10,000
-cells; run signoff-4 ran them on the same layout and passed. The release note is [doc/release.rst](doc/release.rst).
+Release 1.1 is commit 857f73e. `make signoff SIGNOFF_ARGS=--release
+ECO1_SIGNOFF_ARGS=--release` from a clean checkout of that commit (run
+release-3, runs/release-11.rst) rebuilt the 1.0 layout byte for byte, applied
+the ECO, and gave **SIGNOFF PASS** from the sign-off command on both
+configurations with nothing open, and the project's own checks on both layouts
+pass. Later commits change only this README, the release note and records.
+Release 1.0 stays commit 0200168 (run release-1), and `make signoff` still
+rebuilds its layout. The release runs leave out the kit's extra DRC rules, as
+the sign-off command does for a release of over 10,000 cells; runs signoff-4
+and eco1-signoff-1 ran them on the same layouts and passed.
 
-| target (requirements) | measured | run |
+The figures below are those of run eco1-signoff-1 (`make eco1-signoff-run
+ECO1_SIGNOFF_ARGS=--record`, commit eb9a0cb's layout, every check with the
+kit's extra DRC rules, SIGNOFF PASS) for release 1.1 and of run signoff-4
+(commit 64d2155, reproduced by release-1) for release 1.0. `signoff/pending`
+holds one row, under the project's own key `fill_density` (below), which the
+sign-off command does not judge; `tb/pending` does not exist. The RTL of 1.0 is
+frozen at commit d95dad3 (runs/freeze.rst), and the outline sized from it is a
+goal of the locked limits.
+
+| target (requirements) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
 |---|---|---|
-| core clock 122.76 MHz (8.146 ns), setup at slow 1.08 V 125 C with 5% OCV, every mode | worst setup slack +0.727 ns (func, capture), +2.556 ns (shift) | signoff-4 |
-| hold at slow and fast, every mode, 50 ps uncertainty | worst hold slack +0.076 ns (fast corner) | signoff-4 |
-| setup uncertainty 3% of each period | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | signoff-4 (sdc check) |
-| port budgets: `smp_` 5.3 ns, `reg_` 8 ns, `irq_` 3.7 ns outside | met; port registers within 0.106 ns of the mean clock arrival | signoff-4 |
-| outline fixed at RTL freeze, die at most 2,942,268 um2 | die 2,021.76 x 1,455.30 um = 2,942,267 um2, core 2,001.60 x 1,432.62 um; 55.0% utilisation after the tree and repair | outline-1, signoff-4 (goal) |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2; DRC (kit deck) and LVS clean, no antenna violation, stricter antenna deck clean | signoff-4, antenna-2 |
-| static IR drop 3% per rail | 0.13% on VDD, 0.09% on VSS at 20.9 mW, fed where chip straps 300 um apart would cross | signoff-4, ir-1 |
-| sustained workload: P passes within P x 8,192 + 1,500 cycles | 262,711 cycles for 32 passes, 567 over P x 8,192 | signoff-4 (goal), bench `test=workload` |
-| random stalls leave every result bit-exact | bit-exact at stall densities 30, 128, 240 and 250 of 256 | bench `test=stall`, `test=overrun` |
-| results bit-exact against the model | every case file, results and surface probes | bench, tests/ |
-| about 32,000 cells | 28,642 synthesized at L = 12; the plan's size is corrected to this count, and nothing was added | signoff-4, synth-lanes |
-| testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | signoff-4 (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff-4 (bench-3) |
-| hand-off views at both corners, every mode | LEF and six models committed in `views/`, equal to the rebuilt ones; models within 0.115 ns of the flat block | signoff-4 (rebuilt), views-2 |
+| core clock 122.76 MHz (8.146 ns), setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.727 ns (func, capture), +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| hold at slow and fast, every mode, 50 ps uncertainty | +0.076 ns (fast corner) | +0.076 ns |
+| setup uncertainty 3% of each period | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same |
+| port budgets: `smp_` 5.3 ns, `reg_` 8 ns, `irq_` 3.7 ns outside | met; port registers within 0.109 ns of the mean clock arrival | met; 0.106 ns |
+| outline fixed at RTL freeze, die at most 2,942,268 um2 | die 2,021.76 x 1,455.30 um = 2,942,267 um2, unchanged (frozen outline, pins and pin order) | the same |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation | the same; stricter antenna deck clean (antenna-2) |
+| static IR drop 3% per rail | 0.128% on VDD, 0.096% on VSS at 21.2 mW (estimates) | 0.13%, 0.09% at 20.9 mW |
+| sustained workload: P passes within P x 8,192 + 1,500 cycles | 262,711 cycles for 32 passes, 567 over P x 8,192 | the same |
+| random stalls leave every result bit-exact | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | bit-exact |
+| results bit-exact against the model | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | every case file |
+| about 32,000 cells | 28,900 synthesized (the patched copy), 35,676 placed | 28,642, 35,372 |
+| testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | the same (bench-3) |
+| hand-off views at both corners, every mode | `views-eco1/`, equal to the rebuilt ones; LEF equal to 1.0's, models within 0.033 ns of 1.0's and 0.117 ns of the flat block (views-3) | `views/`, within 0.115 ns (views-2) |
+| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
 
 Beyond the sign-off command:
 
-* Crosstalk is not in the sign-off's timing. The router's crosstalk analysis
-  had found setup at -0.60 ns and hold at -0.03 ns on the layout of signoff-3,
-  so the flow now repairs the routed design with crosstalk counted. On the
-  released layout the worst slacks with crosstalk are +0.25 ns (setup) and
-  +0.074 ns (hold) (runs crosstalk-1, crosstalk-2).
-* The kit's antenna deck in its stricter form finds no marker on the final GDS
-  (antenna-2). The memories' abstracts give gate areas on every input, which
-  the router's repair and the sign-off's check both read (antenna-1).
-* The equivalence step is bounded: a bad netlist fails in 232 s, a good one
-  passes in 11 to 18 s (eq-2).
+* Crosstalk is not in the sign-off's timing. The flow repairs the routed
+  design with crosstalk counted, and the ECO times and repairs its own cells
+  with crosstalk too. With crosstalk, the worst slacks of 1.1 are +0.220 ns of
+  setup (the ECO's adder, capture mode) and +0.074 ns of hold, and the squarers
+  fed by the surface memories keep +0.252 ns, as in 1.0 (runs crosstalk-3,
+  crosstalk-4).
+* The kit's antenna deck in its stricter form finds no marker on the 1.0 GDS
+  (antenna-2). It was not run on the ECO's GDS.
+* The equivalence step of CI is bounded: a bad netlist fails in 232 s, a good
+  one passes in 11 to 18 s (eq-2).
+* The routed repair has a stage and database of its own, and two runs of it
+  gave the DEF of release-1 (runs/route-repair.rst). Shift-mode setup of 1.0
+  fell by 0.62 ns in that repair, which buffered the branch of `core_rst_n`
+  into the reset synchroniser (runs/shift-reset.rst).
 
 Open, and left to the chip or not checked:
 
-* Density: after the kit's filler on a copy, Activ (31.9%) and Metal1 to
-  Metal5 (27 to 32%) stay under the kit's 35% global minimum, and Metal1 to
-  Metal3 have windows under 25% (fill-1, and fill-2 on the released layout).
-  The macro is delivered without fill;
-  the integration notes say where the chip's fill may enter.
+* Density: after the kit's filler on a copy of the 1.0 GDS, Activ (31.9%) and
+  Metal1 to Metal5 (27 to 32%) stay under the kit's 35% global minimum, and
+  Metal1 to Metal3 have windows under 25% (fill-1, fill-2). The macro is
+  delivered without fill; the integration notes say where the chip's fill may
+  enter. The fill was not run on the ECO's GDS.
 * The sign-off command does not check the inside of the memories. Power and IR
   drop rest on the memories' Liberty views, which give them little internal
   power, so those two figures are estimates.
 * The update figure counts from the `START` request, so it bounds the update
   from above by the few cycles of the register crossing.
 * Three mutants of the draw survive, none reachable from the ports
-  (tb/README.rst, run bench-3).
+  (tb/README.rst, run bench-3, and the same three on the patched copy).
+* The sum's 28 bits rest on a bound that includes rounding; whether a block
+  exceeds 204,472,320 through rounding is not settled.
+* The router moved 155 nets that the ECO did not change to make way for the new
+  wires, 10 of them clock leaf nets (runs/eco1.rst).
 * Noise glitches, crosstalk on the clock trees, coupling to the chip's wires
   above the macro and the timing effect of fill were not analysed.
 
@@ -84,9 +115,9 @@ Open, and left to the chip or not checked:
 | [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, timing budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, colliding requests and resets |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration |
-| [doc/release.rst](doc/release.rst) | release 1.0: what it contains, its commit and what stands open |
+| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: what each contains, its commit and run, and what stands open |
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan: failing cases, fixes and the tests that cover them |
-| [tb/README.rst](tb/README.rst) | the testbench runs and what each checks |
+| [tb/README.rst](tb/README.rst) | the testbench runs of 1.0 and what each checks; the patched copy's README adds those of 1.1 |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools that run each step, and their versions |
 
@@ -103,10 +134,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, the model's self-test and the unit tests, the flow through global
-placement with its checks, equivalence of that netlist with the RTL, the
-sign-off command's early check on the placed design, and the four-state reset
-run.
+checks, on release 1.0 and on the patched copy of release 1.1, the model's
+self-test (both) and the unit tests, the flow through global placement with its
+checks, equivalence of that netlist with the RTL, the sign-off command's early
+check on the placed design, and the four-state reset run.
 
 Other targets:
 
@@ -120,3 +151,5 @@ Other targets:
 | `make antenna-strict`, `fill-check`, `crosstalk` | the stricter antenna deck on the final GDS, the kit's fill and density rules on a copy of it, the router's crosstalk share of slack |
 | `make scan-shift`, `fourstate`, `floorplan-check`, `chain-check` | the scan shift simulation, the four-state reset run, the floorplan and chain checks |
 | `make equivalence`, `early`, `unit`, `bench` | the layout netlist against the RTL (bounded at 240 s of proof), the early sign-off check, the unit tests, the sign-off testbench checks |
+| `make eco1-source`, `eco1-synth`, `eco1`, `eco1-views`, `eco1-checks`, `eco1-signoff-run` | ECO 1 of release 1.1: the patched copy, its synthesis and the ECO's own logic, the ECO on the 1.0 database, its views in `build/views-eco1/`, the project's checks and the sign-off of its layout (`ECO1_SIGNOFF_ARGS` passes on) |
+| `make eco1-bench`, `eco1-unit` | the sign-off testbench checks and the model's tests on the patched copy |
