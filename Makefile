@@ -36,7 +36,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 .PHONY: all synth floorplan place cts grt route route-repair finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
-  eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit
+  eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture
 
 all: place timing
 
@@ -362,6 +362,11 @@ eco1-finish:
 ECO1_VIEW_DIR := $(PROJECT)/build/views-eco1
 eco1-views:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=eco1 VIEW_DIR=$(ECO1_VIEW_DIR)
+
+# Draw the ECO's layout with its added cells marked
+eco1-picture: $(ECO1_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_FILE=runs/eco1.png PICTURE_HIGHLIGHT="eco1_* u_peak.power_sum*" \
+	  $(VIEW_GUI_CMD) flow/eco1_picture.tcl > $(ECO1_LOGS)/eco1_picture.log 2>&1
 
 # Run the project's own checks on the ECO layout: floorplan, chains at their
 # stated lengths (the ECO's 28 flops join chain 5), the four-state reset run

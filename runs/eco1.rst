@@ -46,6 +46,10 @@ search clock, each fed from a net of the tree's last level that has room
 under the fanout limit, and stitched into chain 5 between
 ``u_interp.result_delay[11]`` and ``u_peak.peak_group[0]``.
 
+``eco1.png`` (``make eco1-picture``) marks the new cells of eco1-5: the adder
+beside the search's power register and the joining cells beside the answer
+registers, east of the core.
+
 During the ECO every start cell is locked and kept from sizing, and every net
 that the ECO does not change is kept from buffering, so the repair works with
 new cells alone. Only the changed nets lose their wires and are routed again,

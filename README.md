@@ -12,7 +12,8 @@ eight SRAMs.
 <img src="runs/routed.png" width="480" alt="Routed layout of cubeb_trk, release 1.0">
 
 The routed layout of release 1.0 (run signoff-4, `make routed-picture`). The
-ECO of release 1.1 adds 304 cells to it and moves none.
+ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
+[runs/eco1.png](runs/eco1.png) (run eco1-5, `make eco1-picture`).
 
 ## Releases
 
