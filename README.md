@@ -38,7 +38,8 @@ ECO1_SIGNOFF_ARGS=--release` from a clean checkout of that commit (run
 release-3, runs/release-11.rst) rebuilt the 1.0 layout byte for byte, applied
 the ECO, and gave **SIGNOFF PASS** from the sign-off command on both
 configurations with nothing open, and the project's own checks on both layouts
-pass. Later commits change only this README, the release note and records.
+pass. Later commits change only this README, the release note, records and the
+ECO picture's script, which `make signoff` does not run.
 Release 1.0 stays commit 0200168 (run release-1), and `make signoff` still
 rebuilds its layout. The release runs leave out the kit's extra DRC rules, as
 the sign-off command does for a release of over 10,000 cells; runs signoff-4
@@ -138,7 +139,8 @@ It runs the sign-off command's lock, design, testbench, coverage and mutant
 checks, on release 1.0 and on the patched copy of release 1.1, the model's
 self-test (both) and the unit tests, the flow through global placement with its
 checks, equivalence of that netlist with the RTL, the sign-off command's early
-check on the placed design, and the four-state reset run.
+check on the placed design, and the four-state reset run. From a clean clone
+with an empty home folder it took 15 min 58 s at commit 36b901c.
 
 Other targets:
 
