@@ -46,8 +46,10 @@ the sign-off command does for a release of over 10,000 cells; runs signoff-4
 and eco1-signoff-1 ran them on the same layouts and passed.
 
 The figures below are those of run eco1-signoff-1 (`make eco1-signoff-run
-ECO1_SIGNOFF_ARGS=--record`, commit eb9a0cb's layout, every check with the
-kit's extra DRC rules, SIGNOFF PASS) for release 1.1 and of run signoff-4
+ECO1_SIGNOFF_ARGS=--record` on the layout of the ECO script of commit eb9a0cb,
+with the configuration committed in 7095078, every check with the kit's extra
+DRC rules, SIGNOFF PASS) for release 1.1, whose DEF and figures release-3
+reproduced at commit 857f73e, and of run signoff-4
 (commit 64d2155, reproduced by release-1) for release 1.0. `signoff/pending`
 holds one row, under the project's own key `fill_density` (below), which the
 sign-off command does not judge; `tb/pending` does not exist. The RTL of 1.0 is
