@@ -111,19 +111,89 @@ address        name                access description
 
 Every stored register resets to 0. ``ID`` is a constant, and the read-only
 bits of ``CAPTURE`` show the halves, so ``CAPTURE`` reads 0x80 after reset (bit
-7 has no meaning while bit 6 is 0). The results hold until the next start.
+7 has no meaning while bit 6 is 0).
 
-``RESULT_SUM`` exists from release 1.1. In release 1.0 the address is not
-listed, and a read of it ends with ``reg_err``. The sum is cleared at start and
-grows during the update as the search adds each power it forms, so a read
-during an update returns the running partial sum. It reads 0 from the start
-until the first pass has ended, because slot 0 is searched during the second
-pass (or during the drain when the update has a single pass). The sum is
-complete once the last slot has been searched, shortly before the other
-results are posted and ``DONE`` is set, and it then holds until the next start.
-Core reset clears it, and a write to it ends with ``reg_err``. The
-specification gives its definition (section Powers) and its largest value
-(section Sizes).
+Identification
+~~~~~~~~~~~~~~
+
+The constant 0xCB7B0000 + 256 L + 1 of the register table, where L is the
+number of main lanes, packs into three fields because L is below 256. With the
+12 lanes of the macro ``ID`` reads 0xCB7B0C01.
+
+====== ========= ================================================
+bits   value     meaning
+====== ========= ================================================
+31:16  0xCB7B    Cubeb-TRK tag
+15:8   L         main lanes, 12 (0x0C)
+7:0    0x01      the same in every release so far
+====== ========= ================================================
+
+=================================== ============ ==========================
+release                             ``ID``       read of 0x0015
+=================================== ============ ==========================
+1.0                                 0xCB7B0C01   ``reg_err``
+1.1                                 0xCB7B0C01   ``RESULT_SUM``
+2.0, the compact derivative         0xCB7B0C01   ``RESULT_SUM``
+=================================== ============ ==========================
+
+Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, and release 2.0 has
+the function of 1.1 on a smaller die. All three therefore read the same
+``ID``. You tell release 1.0 from the later ones only by a read of 0x0015,
+which release 1.0 refuses because the address is not listed there, and nothing
+on the port tells 1.1 from 2.0. The next release that changes the function will
+carry a new ``ID`` value.
+
+Results during an update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search and the interpolation write the result registers while an update
+runs, and a start clears only ``RESULT_SUM`` and the edge bits of ``STATUS``. A
+read takes its register in one core cycle, so a single read never mixes two
+values, but two reads during an update can return parts of different slots or
+of different updates. Read the results once ``DONE`` is set. They then hold
+until the next update replaces them as the table shows, and a core reset clears
+them.
+
+Slot n is searched during pass n + 1 and the last slot during the drain. Each
+slot's largest power is compared with the best so far as soon as its search
+ends, and a later slot replaces it only with a strictly larger power. The
+interpolation follows the last slot, and the cycle counts below hold for an
+update without stalls, which lengthen them.
+
+====================== ==================================================== ===================
+register               during an update                                     after ``DONE``
+====================== ==================================================== ===================
+``RESULT_DELAY``       the previous update's value, until the interpolation the update's value
+                       writes the new one 22 core cycles before ``DONE`` is
+                       set
+``RESULT_DOPPLER``     the same, written 12 core cycles before ``DONE``     the update's value
+``RESULT_RATE``        the same, written 2 core cycles before ``DONE``      the update's value
+``RESULT_POWER``       the previous update's value until the search of slot the update's value
+                       0 ends, then the largest power of the slots searched
+                       so far
+``RESULT_PEAK``        the previous update's value until the search of slot the update's value
+                       0 ends, then the bin, lane, rate index and group of
+                       the power in ``RESULT_POWER``
+``RESULT_SUM`` (1.1)   0 until the search of slot 0 begins, then the sum of the update's sum
+                       the powers searched so far
+``STATUS.RUNNING``     1                                                    0, from one core
+                                                                            cycle before
+                                                                            ``DONE`` is set
+``STATUS.DONE``        unchanged by the start                               1
+``STATUS`` edge bits   0                                                    the update's edge
+                                                                            bits
+====================== ==================================================== ===================
+
+Release 1.0 behaves as the table shows without the row of ``RESULT_SUM``. A
+status read can see ``RUNNING`` and ``DONE`` both 0 in the core cycle between
+them, and every result is final by then.
+
+``RESULT_SUM`` exists from release 1.1. It is cleared in the core cycle after
+the start is taken, and the search adds each power as it forms it, so the sum
+is complete once the last slot has been searched, shortly before the other
+results are posted. Core reset clears it, and a write to it ends with
+``reg_err``. The specification gives its definition (section Powers) and its
+largest value (section Sizes).
 
 Where requests meet
 -------------------
