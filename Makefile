@@ -25,8 +25,9 @@ CPUS ?= 0-7
 THREADS := 8
 PINNED := taskset -c $(CPUS)
 
+FLOW_CONFIG ?= flow/config.mk
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  DESIGN_CONFIG=$(PROJECT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_TOOL) FLOW_VARIANT=$(FLOW_VARIANT) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -36,7 +37,8 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
 .PHONY: all synth floorplan place cts grt route route-repair finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
-  eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture
+  eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
+  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci
 
 all: place timing
 
@@ -254,7 +256,7 @@ congestion-picture: $(RESULTS)/5_1_grt.def
 # Check the floorplan targets, on the placed design by default
 CHECK_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:
-	python3 scripts/floorplan_check.py $(CHECK_DEF) --config flow/config.mk $(CHECK_ARGS) \
+	python3 scripts/floorplan_check.py $(CHECK_DEF) --config $(FLOW_CONFIG) $(CHECK_ARGS) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 # Check the scan chains
@@ -280,7 +282,7 @@ ci-checks:
 	done
 	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(RESULTS)/3_3_place_gp.def \
-	  CHECK_ARGS=--global-placement
+	  CHECK_ARGS="--global-placement $(CHECK_FLOORPLAN_ARGS)"
 	$(MAKE) --no-print-directory timing TIMING_ODB=$(RESULTS)/3_3_place_gp.odb
 
 # Check the last netlist of CI against the RTL
@@ -288,8 +290,10 @@ include tools/equivalence.mk
 
 # Check constraints and taps before routing
 EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
+EARLY_CONFIG ?= signoff/cubeb_trk.toml
+EARLY_OUT ?= build/signoff/early
 early:
-	signoff run signoff/cubeb_trk.toml --early $(EARLY_DEF) --out build/signoff/early
+	signoff run $(EARLY_CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 # Four-state reset run of the control outputs
 include tools/fourstate/fourstate.mk
@@ -396,5 +400,67 @@ eco1-bench: eco1-source
 
 eco1-unit: eco1-source
 	python3 $(ECO1_SOURCE)/model/test_model.py
+
+# Compact derivative, release 2.0: the patched copy of release 1.1, laid out
+# again in three quarters of the die by its own floorplan and pin scripts
+COMPACT_DIR := build/compact
+COMPACT_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/compact
+COMPACT_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/compact
+COMPACT_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/compact
+COMPACT = $(MAKE) --no-print-directory FLOW_VARIANT=compact FLOW_CONFIG=flow/compact.mk \
+  DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COMPACT_DIR)/design.json)"
+compact-source: eco1-source
+	mkdir -p $(COMPACT_DIR)
+	python3 scripts/eco_design.py $(ECO1_SOURCE) --flow-config flow/compact.mk > $(COMPACT_DIR)/design.json
+
+compact-synth: compact-source
+	$(COMPACT) synth
+
+# Lay out the derivative from its netlist to the GDS, each stage saving its
+# database; COMPACT_STAGES restarts from a later stage
+COMPACT_STAGES ?= floorplan place cts grt route route-repair finish
+compact:
+	$(COMPACT) $(COMPACT_STAGES)
+
+# Write the feed points of the derivative's static drop check from its routed
+# DEF, under the chip straps' assumption of release 1.0
+compact-power-sources:
+	python3 scripts/power_sources.py $(COMPACT_RESULTS)/6_final.def signoff/compact_power_sources.toml
+
+# Write the derivative's hand-off views into a folder of their own
+COMPACT_VIEW_DIR := $(PROJECT)/build/views-compact
+compact-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=compact VIEW_DIR=$(COMPACT_VIEW_DIR)
+
+# Run the project's own checks on the derivative's layout: the floorplan with
+# pin sides and order against the released DEF of release 1.0, chains at their
+# stated lengths, the four-state reset run and the scan shift
+COMPACT_CHAIN_LENGTHS := 741 741 741 741 741 741 740 144
+COMPACT_PIN_REFERENCE ?= $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/base/6_final.def
+compact-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/compact.mk CHECK_DEF=$(COMPACT_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(COMPACT_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=compact CHECK_ODB=$(COMPACT_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(COMPACT_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(COMPACT_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-compact FOURSTATE_RTL=$(PROJECT)/$(ECO1_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(COMPACT_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-compact || status=1; \
+	exit $$status
+
+# Run the derivative's sign-off; pass --record or --release in COMPACT_SIGNOFF_ARGS
+COMPACT_SIGNOFF_OUT := build/signoff/compact
+COMPACT_SIGNOFF_ARGS ?=
+compact-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_compact.toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
+
+# Lay out the derivative through global placement and check it, prove its
+# netlist against the 1.1 RTL and run the early sign-off check on it, for CI
+compact-ci: compact-source
+	$(COMPACT) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
+	$(COMPACT) equivalence EQUIV_DIR=build/flow/equivalence-compact
+	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_compact.toml \
+	  EARLY_DEF=$(COMPACT_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-compact
 
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate

@@ -104,6 +104,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup < 0 || $hold < 0} {
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 5 -digits 3
+    write_db $results/5_4_route_repair_unmet.odb
     error "route repair: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
 }
 

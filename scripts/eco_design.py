@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the design file of a patched copy, with every "
                                      "source, bench and model path pointing into the copy.")
     parser.add_argument("copy", help="folder of the patched copy, relative to the repository root")
+    parser.add_argument("--flow-config", help="layout settings of the level, if not those of release 1.0")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.copy, "design.json")) as handle:
@@ -25,6 +26,8 @@ def main():
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
     design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
     design["model"] = moved(design["model"])
+    if arguments.flow_config:
+        design["flow"]["config"] = arguments.flow_config
     print(json.dumps(design, indent=2))
 
 
