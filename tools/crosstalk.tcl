@@ -194,6 +194,32 @@ lassign $squarers without_slack without_start without_end with_slack with_start 
 puts "SQUARERS $mode $corner $check without $without_slack ($without_start to $without_end)\
     with $with_slack ($with_start to $with_end)"
 
+# Time the reads of every 512x64 memory without and with crosstalk: into its
+# read register, and from that register on
+foreach memory {u_sample_ram0 u_sample_ram1 u_sample_ram2 u_sample_ram3 u_surface_ram0 u_surface_ram1} {
+    set outputs [get_pins -quiet $memory.u_macro/A_DOUT*]
+    set registers [get_cells -quiet $memory.rdata*]
+    if {[llength $outputs] != 64 || [llength $registers] < 64} {
+        error "found [llength $outputs] read data pins and [llength $registers] read registers of $memory"
+    }
+    set read {}
+    foreach terms {0 1} {
+        set_signoff_parts -crosstalk_terms $terms
+        foreach {kind option objects} [list into -through $outputs from -from $registers] {
+            set path [lindex [find_timing_paths -path_delay $side $option $objects] 0]
+            if {$path eq ""} { error "no $side path $kind the read registers of $memory" }
+            dict set read $kind $terms [list [ns [$path slack]] [name [$path pin]]]
+        }
+    }
+    set_signoff_parts -crosstalk_terms 1
+    foreach kind {into from} {
+        lassign [dict get $read $kind 0] without_slack without_end
+        lassign [dict get $read $kind 1] with_slack with_end
+        puts "READ $mode $corner $check $memory $kind-register without $without_slack ($without_end)\
+            with $with_slack ($with_end)"
+    }
+}
+
 # Report the worst path of each setting
 set_signoff_parts -crosstalk_terms 0
 report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 4 > $stem.without.rpt
