@@ -38,7 +38,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
-  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci
+  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-pictures
 
 all: place timing
 
@@ -454,6 +454,13 @@ COMPACT_SIGNOFF_OUT := build/signoff/compact
 COMPACT_SIGNOFF_ARGS ?=
 compact-signoff-run:
 	$(PINNED) signoff run signoff/cubeb_trk_compact.toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
+
+# Draw the derivative's routed layout and the congestion map of its global route
+compact-pictures: $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/5_1_grt.def
+	PICTURE_DEF=$(COMPACT_RESULTS)/6_final.def PICTURE_FILE=runs/compact.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(COMPACT_LOGS)/routed_picture.log 2>&1
+	PICTURE_DEF=$(COMPACT_RESULTS)/5_1_grt.def PICTURE_FILE=runs/compact-congestion.png MIN_ROUTING_LAYER=Metal1 \
+	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(COMPACT_LOGS)/congestion_picture.log 2>&1
 
 # Lay out the derivative through global placement and check it, prove its
 # netlist against the 1.1 RTL and run the early sign-off check on it, for CI

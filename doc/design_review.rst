@@ -143,3 +143,41 @@ and still be wrong, or disturb what 1.0 had closed.
      - minor
      - CI runs the ECO configuration's lock, design, bench, coverage and mutants on the patched copy, and the patched model's tests (``make eco1-bench eco1-unit``).
      - CI
+
+Release 2.0
+-----------
+
+The compact derivative was reviewed against the requirements, the plan and the
+released floorplan, pin and grid scripts and run records before any layout
+work. The derivative keeps the function of 1.1, so the review looked at what a
+quarter less die does to routing, timing with crosstalk, the rows and the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Routing use scaled by the die area (a third more) understates the lower layers. The macros keep their 956,869 um2 and block Metal1 to Metal3 and most of Metal4, so the routable area of those layers falls to 0.62 of 1.1's: Metal2 rises from 27.4% to about 44% and Metal3 from 25.6% to about 41% on average, and 1.1 already had a gcell at 107% below ``u_code_ram1``.
+     - serious
+     - Use derived per layer on the routable area, and a floorplan accepted only with no overflow at global route. Partial blockages in the sample channel and along the pin edges, the planned cap, were tried and dropped: this placer then moved the memories' read registers out of the channel and overflowed by up to 23,717 tracks. Instead the lower code memory stands 50 um clear of the surface row, the north pocket is blocked and the placement density is 0.68. Global route after the tree left one track over Metal1's reduced capacity on one gcell edge, with free tracks, and detailed routing no violation.
+     - Global route of each floorplan trial with per-layer use, overflow, crossing nets and slack (runs compact-t1 to compact-1); congestion map of compact-1 (``runs/compact-congestion.png``)
+   * - C2
+     - The worst paths of 1.1 are the 512x64 reads, and with crosstalk the squarers fed by ``u_surface_ram0``'s single-drive read register keep +0.25 ns after a 0.82 ns loss. Denser wiring can take that below zero while sign-off, which leaves crosstalk out, still passes.
+     - serious
+     - Crosstalk slack (setup and hold, the router's model) is an acceptance figure with a floor of zero. The trial without a change to the read registers stopped 0.146 ns short in the routed repair with crosstalk (compact-t7a), so the 384 read registers of the 512x64 memories take the double-drive scan flop after the scan swap. The netlist stays equivalent to the 1.1 RTL.
+     - ``make crosstalk`` on the compact layout beside 1.1's, with the squarers and the read paths of every 512x64 memory (runs crosstalk-5 and crosstalk-compact-1); equivalence in sign-off
+   * - C3
+     - The north and surface rows' gaps open onto the pinless north edge and onto the scan pins, carry nothing, and tie up 28,701 um2 each.
+     - minor
+     - One gap, in the second row. The other rows' macros stand a halo apart at the west end and leave their spare width as east pockets, the scan pins below the surface row's pocket.
+     - Floorplan check of the compact layout (rows, gap, pockets, keep-outs, pin sides)
+   * - C4
+     - The 1.1 pin script gives absolute ranges for a 2,022 um die (scan pins up to 1,990 um, past the corner of a 1,758 um die), its order is what the pin placer chose on one run, and editing it would change the 1.0 layout.
+     - minor
+     - The derivative has its own pin script, which keeps each pin's edge and order from the released DEF (``flow/pin_order.txt``, written from it) within windows that its floorplan gives. The 1.0 scripts are unchanged.
+     - Floorplan check of pin sides and order against the released DEF; ``make signoff`` rebuilding the DEF of release-1 byte for byte

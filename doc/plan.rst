@@ -499,6 +499,92 @@ pins hang on an early branch of the core tree, so that read data gains about
 0.3 ns and the SRAM input hold of about 1 ns at the slow corner is eased.
 Clock-tree leaves keep to the kit's fanout limit of 8.
 
+Compact outline (release 2.0)
+-----------------------------
+
+Release 2.0 carries the function of release 1.1 into a die of at most
+2,206,700 um2, three quarters of 1.0's, at 1.4:1 and with the same pins on the
+same edges in the same order. With the margins of release 1.0 (10.08 um and
+11.34 um, 21 sites and 3 rows), 3,621 sites and 326 rows give the largest die
+under that goal.
+
+============================= ===================== =====================
+quantity                      release 1.1           release 2.0
+============================= ===================== =====================
+die                           2,021.76 x 1,455.30   1,758.24 x 1,254.96
+die area                      2,942,267 um2         2,206,521 um2
+core                          2,001.60 x 1,432.62   1,738.08 x 1,232.28
+starting utilisation          53.1%                 71.0%
+placed density                35.8%                 59.9%
+============================= ===================== =====================
+
+Starting utilisation is the synthesised cells with scan flops (564,863 um2)
+and the macros (956,869 um2) over the core. Placed density is the area of the
+placed cells over the core less the macros, their halos, the gap and the north
+pocket, measured on the layouts (runs eco1-5 and compact-1).
+
+Two 512x64 macros side by side take 1,568.96 um of the 1,738.08 um core
+width, so the column of code memories on the east edge no longer fits. The
+three rows keep their places and orientations. The second row alone joins the
+sample channel to the logic region, so it alone has a gap, of 169.12 um
+between the macros (149.12 um between the halos), with a soft blockage. The
+north and surface rows' macros stand 10.40 um apart at the west end, and their
+spare width of 158.72 um is a pocket at the east end, 148.96 um of it outside
+the halo. The north
+pocket is blocked, because the placer filled it with wipe-off cells whose
+wires to the logic region then crowded the die edge beside ``u_sample_ram3``.
+The scan pins sit below the surface row's pocket. The code memories stand
+against the east edge of the logic region, ``u_code_ram0`` with its pins facing
+south below the second row and ``u_code_ram1`` with its pins facing north, 50 um
+clear of the surface row so that its pocket stays open to the logic. The
+region between the second row and the surface row is 1,738 x 558 um.
+
+::
+
+    +---------------------------------------------------------+
+    | u_sample_ram0 (pins S)  u_sample_ram1 (pins S)  pocket,  |
+    |                                                 blocked  |
+  W |  capture -- sample channel, read and write registers -- |
+    | u_sample_ram2 (pins N)  gap  u_sample_ram3 (pins N)      |
+    |                                        replay, wipe-off  |
+    |   lane array        sequencer, registers   u_code_ram0   | E
+    |                                             (pins S)     |
+    |   FFT        peak search, interpolation    regport, pins |
+    |                                             u_code_ram1   |
+    |  ------ surface channel, read registers ---  (pins N)    |
+    | u_surface_ram0 (pins N) u_surface_ram1 (pins N)  pocket  |
+    +---------------------------------------------------------+
+                                           scan pins (south)
+
+The macros block Metal1 to Metal3 and most of Metal4, so those layers lose more
+than the die does. Their routable area falls from 1,910,672 to 1,183,474 um2
+(0.62 of 1.1's), and the wires of 1.1 were expected to use about 44% of Metal2
+and 41% of Metal3 on average, against 27.4% and 25.6%. The global route of
+run compact-1 used 39.6% and 40.2%. The floorplan was accepted only once the
+global route after the tree had no more than one track of overflow, and the
+trials that led to it are in the run record of the compact floorplan. Partial
+placement blockages in the channel and along the pin edges were tried and
+dropped, because with this placer they drive the memories' read registers out
+of the channel. The placement density is 0.68 instead of 0.60, so that the
+placer no longer fills the channel evenly with logic from the rest of the
+block.
+
+Each edge keeps the pins of release 1.0 in their order, spread evenly over a
+window that the floorplan gives it: the west pins over the sample channel, the
+east pins between the code memories, and the scan pins over the surface row's
+pocket. ``flow/pin_order.txt`` holds the order, read from release 1.0's DEF.
+
+The grid, the early branch of the core tree to the memories' clock pins and
+the memories' Metal5 straps are those of release 1.0, at the same pitches in
+the smaller core. With the chip's TopMetal2 straps taken 300 um apart as
+before, the block's 23 TopMetal1 straps of each rail give 92 feed points on
+VDD and 92 on VSS, against 130 and 108 in release 1.0.
+
+The read registers of the six 512x64 memories take the double-drive scan flop
+(sg13g2_sdfrbpq_2) in place of the single-drive one. Their outputs cross the
+logic region, and on the denser layout the squarers fed by ``u_surface_ram0``
+lost their margin to crosstalk with the single-drive flop.
+
 Timing budget
 -------------
 
