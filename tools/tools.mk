@@ -54,6 +54,8 @@ crosstalk:
 	      tools/crosstalk.tcl > $(XTALK_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { echo "FAIL  crosstalk of $$mode at the $$corner corner"; tail -3 $(XTALK_DIR)/$${mode}_$$corner.log; status=1; continue; }; \
 	    grep -E '^(XTALK|SQUARERS|READ)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
+	    awk '/^XTALK/ && $$10 < 0 { print "FAIL  slack with crosstalk " $$10 " ns"; bad = 1 } END { exit bad }' \
+	      $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	exit $$status
