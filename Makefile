@@ -38,7 +38,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
-  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-pictures
+  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk
 
 all: place timing
 
@@ -180,20 +180,24 @@ views-check:
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
-# Rebuild release 1.0 from the RTL to the GDS, then apply ECO 1 to it, and run
-# both sign-offs and the project's own checks on both layouts. Every step runs,
-# and any failure fails the target at the end.
+# Rebuild release 1.0 from the RTL to the GDS, apply ECO 1 to it, lay out the
+# compact derivative, and run the three sign-offs and the project's own checks
+# on the three layouts, with the crosstalk timing of the compact one. Every
+# step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
 	$(MAKE) --no-print-directory eco1-synth eco1 eco1-views
+	$(MAKE) --no-print-directory compact-synth compact compact-views
 	@status=0; \
-	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run; do \
+	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run \
+	  compact-checks compact-signoff-run compact-crosstalk; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
 	python3 scripts/signoff_figures.py $(SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(ECO1_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
+	python3 scripts/signoff_figures.py $(COMPACT_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	exit $$status
 
 # Check the floorplan and the scan chains on the final layout, each chain at
@@ -404,10 +408,11 @@ eco1-unit: eco1-source
 # Compact derivative, release 2.0: the patched copy of release 1.1, laid out
 # again in three quarters of the die by its own floorplan and pin scripts
 COMPACT_DIR := build/compact
-COMPACT_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/compact
-COMPACT_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/compact
-COMPACT_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/compact
-COMPACT = $(MAKE) --no-print-directory FLOW_VARIANT=compact FLOW_CONFIG=flow/compact.mk \
+COMPACT_VARIANT ?= compact
+COMPACT_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(COMPACT_VARIANT)
+COMPACT_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(COMPACT_VARIANT)
+COMPACT_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(COMPACT_VARIANT)
+COMPACT = $(MAKE) --no-print-directory FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_CONFIG=flow/compact.mk \
   DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COMPACT_DIR)/design.json)"
 compact-source: eco1-source
 	mkdir -p $(COMPACT_DIR)
@@ -462,12 +467,22 @@ compact-pictures: $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/5_1_grt.def
 	PICTURE_DEF=$(COMPACT_RESULTS)/5_1_grt.def PICTURE_FILE=runs/compact-congestion.png MIN_ROUTING_LAYER=Metal1 \
 	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(COMPACT_LOGS)/congestion_picture.log 2>&1
 
+# Time the derivative with and without the router's crosstalk, on its
+# sign-off parasitics
+compact-crosstalk:
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=compact XTALK_DIR=$(PROJECT)/build/crosstalk-compact \
+	  XTALK_SPEF_DIR=$(PROJECT)/$(COMPACT_SIGNOFF_OUT)/parasitics
+
 # Lay out the derivative through global placement and check it, prove its
-# netlist against the 1.1 RTL and run the early sign-off check on it, for CI
+# netlist against the 1.1 RTL and run the early sign-off check on it, for CI.
+# It works in a variant of its own, which leaves a routed layout alone.
 compact-ci: compact-source
+	$(MAKE) --no-print-directory compact-ci-steps COMPACT_VARIANT=compact-ci
+
+compact-ci-steps:
 	$(COMPACT) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
 	$(COMPACT) equivalence EQUIV_DIR=build/flow/equivalence-compact
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_compact.toml \
 	  EARLY_DEF=$(COMPACT_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-compact
 
-ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci
