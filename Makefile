@@ -73,11 +73,11 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*.def.log 2>&1
 
 # Build the clock trees and repair timing after them
-flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(FLOW_CONFIG) | tail -1)
 cts:
 	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
-	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) RESET_TREE_BUFFER="$(call flow_setting,RESET_TREE_BUFFER)" \
 	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
 

@@ -15,3 +15,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/compact_scan.tcl
 # evenly over the sample channel too, and the nets that this drew across the
 # second row overflowed global routing (runs compact-t4a to compact-t5a).
 export PLACE_DENSITY = 0.68
+
+# Drive the reset trees with 4x buffers, which keeps the pulse that a reset pin
+# needs in scan mode within the interface guide's 1 ns (run reset-width-compact-2)
+export RESET_TREE_BUFFER = sg13g2_buf_4

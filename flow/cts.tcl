@@ -200,6 +200,42 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Give the buffers of the reset trees a stronger cell where the layout's
+# settings ask for it, and keep them from later repairs. On the compact layout
+# single-drive buffers left 0.55 ns transitions at the flops' reset pins, and
+# a core reset in scan mode then needed 1.06 ns at the pin, over the 1 ns that
+# the interface guide asks of the tester (run reset-width-compact-1).
+if {[info exists ::env(RESET_TREE_BUFFER)] && $::env(RESET_TREE_BUFFER) ne ""} {
+    set strong [[ord::get_db] findMaster $::env(RESET_TREE_BUFFER)]
+    set front {}
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+    }
+    set seen {}
+    set upsized 0
+    while {[llength $front]} {
+        set next {}
+        foreach net [lsort -unique $front] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                set master [[$driver getMaster] getName]
+                if {![string match sg13g2_buf_* $master] || [dict exists $seen [$driver getName]]} continue
+                dict set seen [$driver getName] 1
+                if {$master in {sg13g2_buf_1 sg13g2_buf_2} && ![$driver isDoNotTouch]} {
+                    $driver swapMaster $strong
+                    incr upsized
+                }
+                $driver setDoNotTouch 1
+                lappend next [[$driver findITerm A] getNet]
+            }
+        }
+        set front $next
+    }
+    puts "Gave $upsized of [dict size $seen] reset tree buffers the cell $::env(RESET_TREE_BUFFER)"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
