@@ -180,14 +180,33 @@ own layout lies and their abstracts block Metal1 to Metal4. Keep the kit's fill
 spacings to the macro's shapes. TopMetal2 carries no shape of the macro and is
 left to the chip's grid, routing and fill.
 
-With the kit's filler on a copy of the final GDS (runs fill-1 and fill-2), the macro
-reaches 31.9% Activ, 24.1% GatPoly, 27.2% to 32.2% on Metal1 to Metal5 and
-30.4% on TopMetal1. The kit's global minimum of 35% on Activ and Metal1 to
-Metal5, and its 25% window minimum on Metal1 to Metal3, are still not met over
-the macro, so your chip's density check must account for the macro's area.
-Treating the fill as grounded, run fill-1 estimates that it adds 2% to 11% to
-the capacitance of the macro's longest nets. The effect on the macro's slack
-and clock skew was not analysed.
+The kit's filler was run on a copy of each release's final GDS, with fill
+kept out of the memory outlines below Metal5 and without the filler's Activ
+and GatPoly step. The macro then reaches these densities (run fill-2 for 1.0,
+which run fill-1 on the layout before the routed repair matches within 0.06
+points, and run fill-eco1 for 1.1):
+
+========== ============ ===============
+layer      1.0 (fill-2) 1.1 (fill-eco1)
+========== ============ ===============
+Activ      31.92%       31.94%
+GatPoly    24.08%       24.05%
+Metal1     27.25%       27.29%
+Metal2     27.04%       27.06%
+Metal3     27.22%       27.26%
+Metal4     32.19%       32.14%
+Metal5     30.50%       30.33%
+TopMetal1  30.44%       30.44%
+========== ============ ===============
+
+Neither release meets the kit's global minimum of 35% on Activ and Metal1 to
+Metal5. The 25% window minimum fails on Metal1, Metal2 and Metal3 in 3, 8 and
+8 of the 15 windows of 1.0 and in 2, 8 and 8 windows of 1.1, at 18.7% at worst
+in both. Your chip's density check must therefore account for the macro's
+area. Treating the fill as grounded, run fill-1 estimates that it adds 2% to
+11% to the capacitance of the longest nets of 1.0. The estimate was not
+repeated for 1.1, and the effect on the macro's slack and clock skew was not
+analysed.
 
 Antennas
 --------
@@ -201,11 +220,12 @@ three inputs also carry a diode of 2.0154 um2. Use these figures in the chip's
 antenna check of the wires to the macro's pins.
 
 Inside the macro the router repaired antennas with diodes and jumpers, and the
-sign-off's antenna check passed. The kit's antenna deck, in its stricter form
-that counts a diode only on the levels where it is already joined, found no
-marker on the final GDS of the released layout (run antenna-2). The
-memories' own LEFs give gate areas on every input, which both the router and
-the sign-off read.
+sign-off's antenna check passed on both releases (runs signoff-4 and
+eco1-signoff-1). The kit's antenna deck, in its stricter form that counts a
+diode only on the levels where it is already joined, found no marker on the
+final GDS of release 1.0 (run antenna-2) nor on that of release 1.1 (run
+antenna-eco1). The memories' own LEFs give gate areas on every input, which
+both the router and the sign-off read.
 
 Crosstalk
 ---------

@@ -16,6 +16,10 @@ deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "antenna_strict: no GDS $gds"; exit 2; }
 [ -f "$deck/antenna.drc" ] || { echo "antenna_strict: no deck in $deck"; exit 2; }
 mkdir -p "$out"
+# Hand the deck absolute paths, since it takes a relative report path from the
+# GDS's folder
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
