@@ -515,13 +515,13 @@ die                           2,021.76 x 1,455.30   1,758.24 x 1,254.96
 die area                      2,942,267 um2         2,206,521 um2
 core                          2,001.60 x 1,432.62   1,738.08 x 1,232.28
 starting utilisation          53.1%                 71.0%
-placed density                35.8%                 59.9%
+placed density                35.8%                 60.0%
 ============================= ===================== =====================
 
 Starting utilisation is the synthesised cells with scan flops (564,863 um2)
 and the macros (956,869 um2) over the core. Placed density is the area of the
 placed cells over the core less the macros, their halos, the gap and the north
-pocket, measured on the layouts (runs eco1-5 and compact-1).
+pocket, measured on the layouts (runs eco1-5 and compact-2).
 
 Two 512x64 macros side by side take 1,568.96 um of the 1,738.08 um core
 width, so the column of code memories on the east edge no longer fits. The
@@ -560,8 +560,7 @@ The macros block Metal1 to Metal3 and most of Metal4, so those layers lose more
 than the die does. Their routable area falls from 1,910,672 to 1,183,474 um2
 (0.62 of 1.1's), and the wires of 1.1 were expected to use about 44% of Metal2
 and 41% of Metal3 on average, against 27.4% and 25.6%. The global route of
-run compact-1 used 39.6% and 40.2%. The floorplan was accepted only once the
-global route after the tree had no more than one track of overflow, and the
+run compact-2 used 39.7% and 40.2%, with no overflow after the tree, and the
 trials that led to it are in the run record of the compact floorplan. Partial
 placement blockages in the channel and along the pin edges were tried and
 dropped, because with this placer they drive the memories' read registers out
@@ -583,7 +582,9 @@ VDD and 92 on VSS, against 130 and 108 in release 1.0.
 The read registers of the six 512x64 memories take the double-drive scan flop
 (sg13g2_sdfrbpq_2) in place of the single-drive one. Their outputs cross the
 logic region, and on the denser layout the squarers fed by ``u_surface_ram0``
-lost their margin to crosstalk with the single-drive flop.
+lost their margin to crosstalk with the single-drive flop. The buffers of the
+reset trees are 4x buffers, so that the reset pins' transitions stay short
+enough for the 1 ns reset that the tester applies in scan mode.
 
 Timing budget
 -------------

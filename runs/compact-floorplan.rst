@@ -43,11 +43,12 @@ compact-t7a      t5a, north pocket blocked                    (1)        --     
 compact-t7b      t5a, north pocket soft-blocked               (12)       --             137       -0.197
 compact-t7c      t4a at density 0.72                          (3)        --             118       +0.400
 compact-1        t7a with double-drive read registers         (1)        39.6%, 40.2%   --        --
+compact-2        compact-1 with 4x buffers in the reset trees (0)        39.7%, 40.2%   --        --
 ================ ============================================ ========== ============== ========= =========================
 
 Overflow is in tracks at placement, with the stage-5_1 figure after the tree in
 brackets. Use is the average over each layer at placement, except for
-compact-1, whose figures are from stage 5_1. Crossing counts the nets with pins
+compact-1 and compact-2, whose figures are from stage 5_1. Crossing counts the nets with pins
 both north and south of the second row (release 1.0 has 75).
 
 Partial blockages
@@ -112,27 +113,40 @@ the scan swap (``flow/compact_scan.tcl``). The netlist stays equivalent to the
 +0.051 ns, hold +0.069 ns with crosstalk), and detailed routing ended with no
 violation.
 
-Run compact-1
--------------
+Runs compact-1 and compact-2
+----------------------------
 
-Global routing after the tree left one gcell edge one track over the reduced
-capacity of Metal1, at 972 x 958 um on the channel side of ``u_sample_ram3``,
-with free tracks on it. The detailed router then routed every net with no
-violation, at the first try and after the repair. That one track stands as
-the only overflow figure of the layout.
+Global routing of compact-1 after the tree left one gcell edge one track over
+the reduced capacity of Metal1, at 972 x 958 um on the channel side of
+``u_sample_ram3``, with free tracks on it. The detailed router then routed
+every net with no violation, at the first try and after the repair, and the
+layout passed sign-off (run compact-signoff-1).
 
-================================== =============== ===============
-figure (stage 5_1, global route)   release 1.1     compact-1
-================================== =============== ===============
-Metal1 use                         9.0%            19.6%
-Metal2 use                         27.4%           39.6%
-Metal3 use                         25.6%           40.2%
-Metal4 use                         9.7%            14.6%
-Metal5 use                         8.7%            12.4%
-TopMetal1 use                      3.5%            7.0%
-wire length                        2,435,942 um    2,417,371 um
-placed density                     35.8%           59.9%
-================================== =============== ===============
+Its reset trees, built of single-drive buffers by the repairs, left
+transitions of up to 0.55 ns at the flops' reset pins, and ``make reset-width``
+found that a core reset in scan mode needed 1.060 ns at the pin, over the 1 ns
+that the interface guide asks of the tester (run reset-width-compact-1). Run
+compact-2 gives the 181 buffers of the reset trees the 4x buffer after the
+tree's repair and keeps them from later repairs (``RESET_TREE_BUFFER`` in
+``flow/compact.mk``, a switch of ``flow/cts.tcl`` that release 1.0 leaves
+unset). Its global route after the tree has no overflow, its routed repair met
+in one round (setup +0.051 ns, hold +0.066 ns with crosstalk), and detailed
+routing ended with no violation. The same run at three threads gave the same
+DEF. Compact-2 is the layout of release 2.0.
+
+================================== =============== =============== ===============
+figure (stage 5_1, global route)   release 1.1     compact-1       compact-2
+================================== =============== =============== ===============
+overflow                           0               1 track         0
+Metal1 use                         9.0%            19.6%           19.0%
+Metal2 use                         27.4%           39.6%           39.7%
+Metal3 use                         25.6%           40.2%           40.2%
+Metal4 use                         9.7%            14.6%           14.5%
+Metal5 use                         8.7%            12.4%           12.4%
+TopMetal1 use                      3.5%            7.0%            6.9%
+wire length                        2,435,942 um    2,417,371 um    2,419,834 um
+placed density                     35.8%           59.9%           60.0%
+================================== =============== =============== ===============
 
 The 1.1 column is release 1.0's global route, which the ECO left in place.
 Placed density is the area of the placed cells (fill aside) over the core less
