@@ -165,7 +165,7 @@ quarter less die does to routing, timing with crosstalk, the rows and the pins.
      - Routing use scaled by the die area (a third more) understates the lower layers. The macros keep their 956,869 um2 and block Metal1 to Metal3 and most of Metal4, so the routable area of those layers falls to 0.62 of 1.1's: Metal2 rises from 27.4% to about 44% and Metal3 from 25.6% to about 41% on average, and 1.1 already had a gcell at 107% below ``u_code_ram1``.
      - serious
      - Use derived per layer on the routable area, and a floorplan accepted only with no overflow at global route. Partial blockages in the sample channel and along the pin edges, the planned cap, were tried and dropped: this placer then moved the memories' read registers out of the channel and overflowed by up to 23,717 tracks. Instead the lower code memory stands 50 um clear of the surface row, the north pocket is blocked and the placement density is 0.68. Global route after the tree has no overflow (run compact-2), and detailed routing no violation.
-     - Global route of each floorplan trial with per-layer use, overflow, crossing nets and slack (runs compact-t1 to compact-2); congestion map of compact-1 (``runs/compact-congestion.png``)
+     - Global route of each floorplan trial with per-layer use, overflow, crossing nets and slack (runs compact-t1 to compact-2); congestion map of compact-2 (``runs/compact-congestion.png``)
    * - C2
      - The worst paths of 1.1 are the 512x64 reads, and with crosstalk the squarers fed by ``u_surface_ram0``'s single-drive read register keep +0.25 ns after a 0.82 ns loss. Denser wiring can take that below zero while sign-off, which leaves crosstalk out, still passes.
      - serious
