@@ -31,3 +31,19 @@ cubeb_trk-eco1,synth_cells,28900
 cubeb_trk-eco1,timed_endpoints,41172
 cubeb_trk-eco1,update_overhead_cycles,567
 cubeb_trk-eco1,wire_length_um,1.85989e+06
+cubeb_trk_compact,bench_update_cycles,262711
+cubeb_trk_compact,bench_update_passes,32
+cubeb_trk_compact,cell_area_um2,626492
+cubeb_trk_compact,core_area_um2,2.1418e+06
+cubeb_trk_compact,die_area_um2,2.20652e+06
+cubeb_trk_compact,excepted_endpoints,4518
+cubeb_trk_compact,exceptions,17
+cubeb_trk_compact,hold_slack_ns,0.077526
+cubeb_trk_compact,max_delays_ns,8.146
+cubeb_trk_compact,period_ns,8.146
+cubeb_trk_compact,power_mw,20.4906
+cubeb_trk_compact,setup_slack_ns,0.726833
+cubeb_trk_compact,synth_cells,28900
+cubeb_trk_compact,timed_endpoints,41172
+cubeb_trk_compact,update_overhead_cycles,567
+cubeb_trk_compact,wire_length_um,1.79698e+06
