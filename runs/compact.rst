@@ -111,7 +111,11 @@ single-drive buffer), over the 1 ns that the interface guide asks of the tester
 
   FAIL core reset in scan mode: 904 reset pins, reached 1.096 to 4.713 ns after the pin, needs 1.060 ns at u_interp.axis[0], stated 1.000 ns
 
-With the reset trees on 4x buffers, compact-2 needs 0.646 ns, and every other
+The 4x buffers come from a switch of the tree stage (``flow/cts.tcl``), which
+the compact settings set and those of release 1.0 leave unset. A rebuild of
+release 1.0 from synthesis to GDS at commit e161c9a, in a flow variant of its
+own, gave the DEF of release-1 byte for byte (md5 a1ad5480, run
+rebuild-check). With the reset trees on 4x buffers, compact-2 needs 0.646 ns, and every other
 figure passes (run reset-width-compact-2): 0.283 ns at ``core_rst_n`` and
 0.322 ns at ``host_rst_n`` outside scan mode, against 0.342 ns and 0.339 ns in
 1.1, and transitions up to 0.372 ns in the core tree.

@@ -10,60 +10,88 @@ placement wires with the layout constraints. The sign-off runs give sign-off's
 worst setup and hold over all modes and corners on extracted wires, and its
 count of design rule markers.
 
-================== ===================== ========= ========= ========= ========== ===== ==============
-run                stage reached         WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
-================== ===================== ========= ========= ========= ========== ===== ==============
-stub, pdn-grid     power grid, stopped   --        --        --        --         --    --
-synth-lanes L=8    synthesis             +0.26 e   --        --        --         --    1,417,938
-synth-lanes L=12   synthesis             +0.20 e   --        --        --         --    1,439,354
-place-1, first try floorplan             --        --        --        --         --    --
-place-1            detailed placement    +0.509    0.000     -0.478    0          --    1,546,560
-place-2            detailed placement    +0.510    0.000     -0.499    0          --    1,544,966
-place-3, chains    detailed placement    +0.510    0.000     -0.482    5 edges    --    1,545,195
-cts-1              clock trees, repair   +0.73     0.000     +0.04     --         --    1,566,837
-route-1            GDS                   --        --        --        0          0 r   1,570,461
-signoff-1          sign-off of route-1   +0.761    0.000     +0.060    0          3     1,570,461
-outline-1          GDS, frozen outline   --        --        --        0          0 r   --
-route-2            GDS, frozen outline   --        --        --        0          0 r   1,572,894
-signoff-2          sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
-eco-1, variant     repair on routes      +0.73     0.000     +0.07     --         0 r   --
-signoff-3          make signoff, PASS    +0.726    0.000     +0.050    0          0     1,572,894
-bench-1            bench, mutants        --        --        --        --         --    --
-bench-2            bench, mutants        --        --        --        --         --    --
-ir-1               power and IR drop     --        --        --        --         --    --
-bench-3            bench, mutants        --        --        --        --         --    --
-eq-2               equivalence, bounded  --        --        --        --         --    --
-antenna-1          stricter deck         --        --        --        --         0 a   --
-crosstalk-1        crosstalk, signoff-3  -0.599 x  --        -0.029 x  --         --    --
-views-1            hand-off views        --        --        --        --         --    --
-fill-1             fill, density         --        --        --        --         9 d   --
-signoff-4          make signoff, PASS    +0.727    0.000     +0.076    0          0     1,577,414
-antenna-2          stricter deck         --        --        --        --         0 a   --
-crosstalk-2        crosstalk, signoff-4  +0.252 x  --        +0.074 x  --         --    --
-views-2            hand-off views        --        --        --        --         --    --
-fill-2             fill, density         --        --        --        --         9 d   --
-release-1          make signoff, release +0.727    0.000     +0.076    0          0     1,577,414
-shift-reset        shift reset traced    --        --        --        --         --    --
-repair-1, -2       routed repair twice   +0.085 x  --        +0.071 x  --         --    1,577,414
-eco1-1 to -3       ECO, stopped          -0.361 x  --        +0.071 x  --         --    --
-eco1-4             ECO, 542 cells        +0.072 x  --        +0.070 x  --         0 r   --
-eco1-5             ECO, 304 cells, kept  +0.066 x  --        +0.071 x  --         0 r   1,581,790
-eco1-try1          sign-off, no decks    +0.727    0.000     +0.076    --         --    1,581,790
-eco1-6, -7         ECO, nets held        +0.088 x  --        +0.071 x  --         0 r   --
-eco1-8, -9         ECO again, same DEF   +0.066 x  --        +0.071 x  --         0 r   1,581,790
-eco1-chain         chain check, fault    --        --        --        --         --    --
-crosstalk-3        crosstalk, release-1  +0.252 x  --        +0.074 x  --         --    --
-crosstalk-4        crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
-views-3            ECO views             --        --        --        --         --    --
-eco1-signoff-1     ECO sign-off, PASS    +0.727    0.000     +0.076    0          0     1,581,790
-reset-pulse        short resets          --        --        --        --         --    --
-reset-width-eco1   reset pins, ECO       --        --        --        --         --    --
-release-2          1.0 and ECO, release  +0.727    0.000     +0.076    0          0     1,581,790
-release-3          release 1.1           +0.727    0.000     +0.076    0          0     1,581,790
-================== ===================== ========= ========= ========= ========== ===== ==============
+====================== ===================== ========= ========= ========= ========== ===== ==============
+run                    stage reached         WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   area (um2)
+====================== ===================== ========= ========= ========= ========== ===== ==============
+stub, pdn-grid         power grid, stopped   --        --        --        --         --    --
+synth-lanes L=8        synthesis             +0.26 e   --        --        --         --    1,417,938
+synth-lanes L=12       synthesis             +0.20 e   --        --        --         --    1,439,354
+place-1, first try     floorplan             --        --        --        --         --    --
+place-1                detailed placement    +0.509    0.000     -0.478    0          --    1,546,560
+place-2                detailed placement    +0.510    0.000     -0.499    0          --    1,544,966
+place-3, chains        detailed placement    +0.510    0.000     -0.482    5 edges    --    1,545,195
+cts-1                  clock trees, repair   +0.73     0.000     +0.04     --         --    1,566,837
+route-1                GDS                   --        --        --        0          0 r   1,570,461
+signoff-1              sign-off of route-1   +0.761    0.000     +0.060    0          3     1,570,461
+outline-1              GDS, frozen outline   --        --        --        0          0 r   --
+route-2                GDS, frozen outline   --        --        --        0          0 r   1,572,894
+signoff-2              sign-off of route-2   +0.726    0.000     +0.050    0          0     1,572,894
+eco-1, variant         repair on routes      +0.73     0.000     +0.07     --         0 r   --
+signoff-3              make signoff, PASS    +0.726    0.000     +0.050    0          0     1,572,894
+bench-1                bench, mutants        --        --        --        --         --    --
+bench-2                bench, mutants        --        --        --        --         --    --
+ir-1                   power and IR drop     --        --        --        --         --    --
+bench-3                bench, mutants        --        --        --        --         --    --
+eq-2                   equivalence, bounded  --        --        --        --         --    --
+antenna-1              stricter deck         --        --        --        --         0 a   --
+crosstalk-1            crosstalk, signoff-3  -0.599 x  --        -0.029 x  --         --    --
+views-1                hand-off views        --        --        --        --         --    --
+fill-1                 fill, density         --        --        --        --         9 d   --
+signoff-4              make signoff, PASS    +0.727    0.000     +0.076    0          0     1,577,414
+antenna-2              stricter deck         --        --        --        --         0 a   --
+crosstalk-2            crosstalk, signoff-4  +0.252 x  --        +0.074 x  --         --    --
+views-2                hand-off views        --        --        --        --         --    --
+fill-2                 fill, density         --        --        --        --         9 d   --
+release-1              make signoff, release +0.727    0.000     +0.076    0          0     1,577,414
+shift-reset            shift reset traced    --        --        --        --         --    --
+repair-1, -2           routed repair twice   +0.085 x  --        +0.071 x  --         --    1,577,414
+eco1-1 to -3           ECO, stopped          -0.361 x  --        +0.071 x  --         --    --
+eco1-4                 ECO, 542 cells        +0.072 x  --        +0.070 x  --         0 r   --
+eco1-5                 ECO, 304 cells, kept  +0.066 x  --        +0.071 x  --         0 r   1,581,790
+eco1-try1              sign-off, no decks    +0.727    0.000     +0.076    --         --    1,581,790
+eco1-6, -7             ECO, nets held        +0.088 x  --        +0.071 x  --         0 r   --
+eco1-8, -9             ECO again, same DEF   +0.066 x  --        +0.071 x  --         0 r   1,581,790
+eco1-chain             chain check, fault    --        --        --        --         --    --
+crosstalk-3            crosstalk, release-1  +0.252 x  --        +0.074 x  --         --    --
+crosstalk-4            crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
+views-3                ECO views             --        --        --        --         --    --
+eco1-signoff-1         ECO sign-off, PASS    +0.727    0.000     +0.076    0          0     1,581,790
+reset-pulse            short resets          --        --        --        --         --    --
+reset-width-eco1       reset pins, ECO       --        --        --        --         --    --
+release-2              1.0 and ECO, release  +0.727    0.000     +0.076    0          0     1,581,790
+release-3              release 1.1           +0.727    0.000     +0.076    0          0     1,581,790
+antenna-eco1           stricter deck, ECO    --        --        --        --         0 a   --
+fill-eco1              fill, density, ECO    --        --        --        --         9 d   --
+compact-t1             placement, trial      -1.123    -7.882    --        16,073     --    --
+compact-t2             placement, trial      --        --        --        23,717     --    --
+compact-t3             placement, trial      --        --        --        266        --    --
+compact-t4a to c       placement, trials     --        --        --        74 to 170  --    --
+compact-t5a            global route          +0.106    0.000     --        2 (68)     --    --
+compact-t5b, c         placement, trials     -0.197    -0.557    --        4, 8       --    --
+compact-t6a to c       placement, trials     -6.375    -263.098  --        95 to      --    --
+                                                                           23,698
+compact-t7a            routed repair, stops  -0.146 x  -1.31 x   +0.050 x  (1)        0 r   --
+compact-t7b            global route          -0.197    -0.557    --        (12)       --    --
+compact-t7c            routed repair, stops  -0.521 x  -26.54 x  +0.039 x  (3)        0 r   --
+crosstalk-t7a          crosstalk, fault      -0.053 x  --        +0.063 x  --         --    --
+compact-1              GDS                   +0.051 x  --        +0.069 x  (1)        0 r   1,581,832
+compact-signoff-1      sign-off, PASS        +0.737    0.000     +0.077    --         0     1,581,832
+crosstalk-compact-1    crosstalk, compact-1  +0.158 x  --        +0.074 x  --         --    --
+reset-width-compact-1  reset pins, fails     --        --        --        --         --    --
+rebuild-check          1.0 rebuilt, same DEF --        --        --        0          0 r   --
+compact-2              GDS, release 2.0      +0.051 x  --        +0.066 x  (0)        0 r   1,583,361
+compact-signoff-2      sign-off, PASS        +0.727    0.000     +0.078    --         0     1,583,361
+crosstalk-5            crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
+crosstalk-compact-2    crosstalk, compact-2  +0.192 x  --        +0.074 x  --         --    --
+reset-width-compact-2  reset pins            --        --        --        --         --    --
+views-compact          compact views         --        --        --        --         --    --
+====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
-are the router's timing with crosstalk counted. DRC counts marked r are the
+are the router's timing with crosstalk counted. For the compact trials the
+slack is that of ``make timing`` on the placed design, and an overflow in
+brackets is that of the flow's global route after the tree, against the
+reduced capacities. DRC counts marked r are the
 router's own, which does not see the memories' drawn metal, counts marked a
 are markers of the stricter antenna deck, and the count marked d is the
 number of density rules still failing after the kit's fill on a copy. Areas include
@@ -104,3 +132,7 @@ Records:
 * ``eco1.rst``: the power-sum ECO of release 1.1 on the released layout, its frozen figures and goals, timing, power and drop before and after, chain lengths, crosstalk, views, and what failed on the way (runs repair-1 to eco1-signoff-1).
 * ``reset-pulse.rst``: core and host resets shorter than a clock cycle on the released netlist, the first synchroniser stage that only the mutant build left set, and the shortest reset the block accepts.
 * ``release-11.rst``: release 1.1, ``make signoff`` with ``--release`` on both configurations from clean checkouts (runs release-2 and release-3).
+* ``antenna-eco1.rst``: the stricter antenna deck on the GDS of release 1.1, and the relative output folder that stopped its first try (run antenna-eco1).
+* ``fill-eco1.rst``: the kit's fill and density rules on a copy of the GDS of release 1.1, against those of 1.0 (run fill-eco1).
+* ``compact-floorplan.rst``: the floorplan trials of the compact derivative at placement and global route, the partial blockages that failed, the read registers and the reset trees (runs compact-t1 to compact-2).
+* ``compact.rst``: the sign-off of the compact derivative, its crosstalk, reset pins, checks and views, and the table against release 1.1 (runs compact-signoff-1, compact-signoff-2, crosstalk-t7a, crosstalk-5, crosstalk-compact-1 and -2, reset-width-compact-1 and -2, views-compact, rebuild-check).
