@@ -280,10 +280,86 @@ check, at ``irq_status[0]`` at the slow corner, and lie within 0.117 ns of the
 flat block on its sign-off parasitics (run views-3). The clock insertion delay
 at the core registers is 1.659 ns at the slow corner against 1.657 ns in 1.0,
 and the power estimate is 21.2 mW against 20.9 mW (run eco1-signoff-1). The
-port budgets, grid, fill and antenna notes above hold for 1.1 as they stand.
+port budgets and grid notes above hold for 1.1 as they stand, and the fill and
+antenna notes give 1.1's own figures.
 The reset pins of 1.1, timed on its sign-off parasitics (``make reset-width``,
 run reset-width-eco1), need the same 0.342 ns (core) and 0.339 ns (host) at the
 slow corner, since the ECO leaves the branches into both synchronisers as they
 were. Its 28 flops add reset pins behind the core synchroniser (902 in all),
 and in scan mode the widest pulse needed grows to 0.955 ns, at
 ``u_peak.power_sum[14]``, still within the 1 ns that the interface guide asks.
+
+Release 2.0, the compact macro
+------------------------------
+
+Release 2.0 has the function, clocks, modes, ports, port budgets and pin
+order of release 1.1 in a quarter less area. Its views are in
+``views-compact/`` (abstract and the six timing models, committed) and
+``build/views-compact/`` (``make compact-views``: GDS, netlist, parasitics and
+constraints by mode), in the same roles as those of 1.0 above. Figures below
+are from run compact-signoff-2 unless another run is named.
+
+The die is 1,758.24 x 1,254.96 um (2,206,521 um2) and the core 1,738.08 x
+1,232.28 um, 10.08 um and 11.34 um from the die edge as in 1.0. Each pin stays
+on its edge and in its order of release 1.0, on the same layer, but at new
+positions:
+
+========= ======================= ========================== ==============
+edge      pins                    window (um from the        pitch (um)
+                                  die's south-west corner)
+========= ======================= ========================== ==============
+west      13, Metal3              y 964.74 to 1,039.08,      5.88 to 6.30
+                                  beside the sample channel
+east      91, Metal3              y 395.64 to 617.40,        2.10 to 2.52
+                                  between the code memories
+south     18, Metal2              x 1,603.20 to 1,734.24,    7.68 to 8.16
+                                  below the surface row's
+                                  east pocket
+========= ======================= ========================== ==============
+
+The abstract gives each pin's exact shape. The grid has the same layers,
+pitches and offsets as 1.0, and its 23 TopMetal1 straps of each rail are the
+macro's supply pins. With the chip's TopMetal2 straps 300 um apart, as assumed
+for 1.0, the macro is fed at 92 points on VDD and 92 on VSS (130 and 108 in
+1.0). The static drop is then 0.127% on VDD and 0.126% on VSS at 20.5 mW,
+estimates as in 1.0. ``signoff/compact_power_sources.toml`` lists the points.
+If your straps cross the macro elsewhere, give the sign-off your own points.
+
+The clock insertion delay at the core registers is 1.725 ns at the slow corner
+and 0.703 ns at the fast one (1.659 ns and 0.692 ns in 1.1), with the port
+registers within 0.122 ns of the mean. The host clock's is 0.429 ns and 0.181
+ns (0.438 ns and 0.185 ns). Balance your tree to these arrivals.
+
+The models of 2.0 lie within 0.103 ns of the flat block on its sign-off
+parasitics (run views-compact). Against the models of 1.1, 73 of the 1,400 port
+checks move by more than 2% of the period. At the slow corner the sample
+inputs may arrive up to 0.53 ns later but must be held up to 0.45 ns longer
+(``smp_strobe`` hold 1.141 ns against 0.687 ns), ``smp_armed`` leaves 0.36 ns
+later, ``irq_done`` 0.29 ns earlier and ``scan_out[2]`` 0.66 ns later, and
+``scan_en`` needs 0.88 ns more setup in shift mode. No ``reg_`` port moves by
+as much. The port budgets of the interface guide still hold, and the sign-off
+checks them on 2.0, but time your chip's paths to the macro with the 2.0
+models.
+
+A reset pin needs a pulse of 0.283 ns (``core_rst_n``) and 0.322 ns
+(``host_rst_n``) at the slow corner, and in scan mode the widest pulse needed
+is 0.646 ns, so the interface guide's 0.5 ns and 1 ns hold for 2.0 (run
+reset-width-compact-2).
+
+With crosstalk counted by the router, 2.0 keeps +0.192 ns of setup (capture
+mode, ``u_registers.cack_rdata[24]``) and +0.074 ns of hold, and the squarers
+fed by the surface memories +0.265 ns (run crosstalk-compact-2).
+
+What a chip must do differently from 1.1:
+
+* Reserve the smaller outline and take the new pin and supply positions from
+  ``views-compact/cubeb_trk.lef``. The pins keep their edges and order, so a
+  chip's routing to them keeps its topology.
+* Feed the grid where your TopMetal2 straps cross the macro's 23 straps of
+  each rail, and rerun the drop with your own points if they differ from 300 um.
+* Time the macro's ports with the 2.0 models, in particular the hold of the
+  sample inputs and the scan outputs.
+* Leave the chip's routing and fill over the macro as for 1.0. TopMetal2 is
+  free, and the fill and antenna figures of 2.0 are given with those of the
+  earlier releases above.
+
