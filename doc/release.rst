@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative of release 1.1: exactly its function,
+clocks, modes, ports, port budgets and limits, in a die of 1,758.24 x
+1,254.96 um (2,206,521 um2), three quarters of the die of 1.0 and 1.1, with
+every pin on its edge of 1.0 and in its order. The level is
+``cubeb_trk_compact``, configured in ``signoff/cubeb_trk_compact.toml`` with
+its own locked limits, whose one difference from those of ``cubeb_trk`` is the
+die goal of 2,206,700 um2. The module stays ``cubeb_trk``, and its RTL, model
+and testbench are the patched copy of 1.1, so equivalence and the RTL check
+prove the layout against the 1.1 RTL. ``ID`` reads as in 1.1, and nothing on
+the port tells 1.1 and 2.0 apart.
+
+The layout has its own floorplan and pin scripts (``flow/compact_*.tcl``,
+settings in ``flow/compact.mk``): one gap in the second memory row, the north
+and surface rows a halo apart with pockets at the east end, the code memories
+in the logic region, and pins spread over windows of the new floorplan in the
+order that ``flow/pin_order.txt`` takes from release 1.0's DEF. The read
+registers of the 512x64 memories take the double-drive scan flop and the reset
+trees 4x buffers, which keeps the netlist equivalent to the RTL. The scripts of
+1.0 gained only switches that 1.0 leaves unset, and ``make signoff`` still
+rebuilds the DEFs of release-1 and eco1-5.
+
+Release 2.0 is commit 3d8755e. The release run release-4, ``make signoff
+SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
+COMPACT_SIGNOFF_ARGS=--release`` from a clean checkout of that commit, rebuilt
+1.0 and 1.1 byte for byte, laid out the derivative with the DEF of compact-2,
+and gave SIGNOFF PASS with nothing open on all three configurations, the die
+goal met, and the project's own checks and the crosstalk floor pass on all
+three layouts. Run compact-signoff-2 ran the kit's extra DRC rules on the same
+layout and passed. The records are ``runs/compact-floorplan.rst``,
+``runs/compact.rst`` and ``runs/release-20.rst``.
+
+============================== =====================================================
+view of release 2.0            where
+============================== =====================================================
+abstract with antenna figures  ``views-compact/cubeb_trk.lef``, committed
+timing models, 3 modes x 2     ``views-compact/cubeb_trk_MODE_CORNER.lib``, committed
+corners
+layout, netlist, parasitics,   ``build/views-compact/`` from ``make compact-views``,
+constraints by mode            not committed
+============================== =====================================================
+
+============================== ===========================================
+figure of release 2.0          value (run compact-signoff-2)
+============================== ===========================================
+worst setup slack              +0.727 ns (func, capture), +3.345 ns (shift)
+worst hold slack               +0.078 ns, fast corner
+with crosstalk                 +0.192 ns setup, +0.074 ns hold
+die                            1,758.24 x 1,254.96 um, 2,206,521 um2
+utilisation, placed density    73.9%, 60.0%
+cells                          28,900 synthesized, 35,586 placed
+power                          20.5 mW, estimate
+static drop                    0.127% on VDD, 0.126% on VSS, estimate
+update overhead                567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
+============================== ===========================================
+
+The open items of 1.1 below stand for 2.0, with these changes: the fill and
+the stricter antenna deck ran on its GDS (runs fill-compact and
+antenna-compact), and its timing models differ from those of 1.1 on 73 of
+1,400 port checks by more than 2% of the period, so a chip that moves from 1.1
+to 2.0 times its paths to the macro again (integration notes, Release 2.0).
+
 Release 1.1
 -----------
 
@@ -55,8 +120,8 @@ coverage, mutants              99.5% lines, 98.0% branches; 28/30, 19/20
 ============================== ===========================================
 
 The open items of 1.0 below stand for 1.1 too, with these changes and
-additions: the fill and the stricter antenna deck were not run on the ECO's
-GDS; the sum's width rests on a bound with rounding (211,810,806 under
+additions: the fill and the stricter antenna deck ran on the ECO's GDS later
+(runs fill-eco1 and antenna-eco1, with 1.0's results); the sum's width rests on a bound with rounding (211,810,806 under
 2^28), and whether a block can exceed the 204,472,320 of the case ``bound``
 is not settled; the router moved 155 nets that the ECO did not change, 10
 of them clock leaf nets; with crosstalk the ECO's own adder keeps +0.220 ns
