@@ -559,7 +559,25 @@ region between the second row and the surface row is 1,738 x 558 um.
 The macros block Metal1 to Metal3 and most of Metal4, so those layers lose more
 than the die does. Their routable area falls from 1,910,672 to 1,183,474 um2
 (0.62 of 1.1's), and the wires of 1.1 were expected to use about 44% of Metal2
-and 41% of Metal3 on average, against 27.4% and 25.6%. The global route of
+and 41% of Metal3 on average, against 27.4% and 25.6%. The table takes each
+layer's demand and capacity from the global route of 1.1 and the capacity of
+the compact floorplan, and sets the use that the same wires would give beside
+the use that the compact layout reached.
+
+========= ============ =============== =============== ===============
+layer     1.1 use      capacity, 2.0   expected use    2.0 use
+                       over 1.1
+========= ============ =============== =============== ===============
+Metal1    9.0%         0.39            23%             19.0%
+Metal2    27.4%        0.63            43%             39.7%
+Metal3    25.6%        0.63            41%             40.2%
+Metal4    9.7%         0.62            15%             14.5%
+Metal5    8.7%         0.74            12%             12.4%
+TopMetal1 3.5%         0.75            5%              6.9%
+========= ============ =============== =============== ===============
+
+Metal1's capacity falls furthest because the cells' own pins take more of it
+where they stand denser. The global route of
 run compact-2 used 39.7% and 40.2%, with no overflow after the tree, and the
 trials that led to it are in the run record of the compact floorplan. Partial
 placement blockages in the channel and along the pin edges were tried and
