@@ -184,25 +184,28 @@ The kit's filler was run on a copy of each release's final GDS, with fill
 kept out of the memory outlines below Metal5 and without the filler's Activ
 and GatPoly step. The macro then reaches these densities (run fill-2 for 1.0,
 which run fill-1 on the layout before the routed repair matches within 0.06
-points, and run fill-eco1 for 1.1):
+points, run fill-eco1 for 1.1 and run fill-compact for 2.0):
 
-========== ============ ===============
-layer      1.0 (fill-2) 1.1 (fill-eco1)
-========== ============ ===============
-Activ      31.92%       31.94%
-GatPoly    24.08%       24.05%
-Metal1     27.25%       27.29%
-Metal2     27.04%       27.06%
-Metal3     27.22%       27.26%
-Metal4     32.19%       32.14%
-Metal5     30.50%       30.33%
-TopMetal1  30.44%       30.44%
-========== ============ ===============
+========== ============ =============== ==================
+layer      1.0 (fill-2) 1.1 (fill-eco1) 2.0 (fill-compact)
+========== ============ =============== ==================
+Activ      31.92%       31.94%          32.87%
+GatPoly    24.08%       24.05%          19.88%
+Metal1     27.25%       27.29%          32.29%
+Metal2     27.04%       27.06%          24.49%
+Metal3     27.22%       27.26%          27.76%
+Metal4     32.19%       32.14%          32.22%
+Metal5     30.50%       30.33%          29.13%
+TopMetal1  30.44%       30.44%          29.83%
+========== ============ =============== ==================
 
 Neither release meets the kit's global minimum of 35% on Activ and Metal1 to
 Metal5. The 25% window minimum fails on Metal1, Metal2 and Metal3 in 3, 8 and
 8 of the 15 windows of 1.0 and in 2, 8 and 8 windows of 1.1, at 18.7% at worst
-in both. Your chip's density check must therefore account for the macro's
+in both. On release 2.0 the filler adds far less Metal2 and Metal3, whose
+tracks are busier in the smaller die, so Metal2 reaches only 24.5%. Its 25%
+window minimum passes on Metal1 but fails on Metal2 and Metal3 in 11 and 4 of
+the 12 windows of its die, at 19.3% at worst. Your chip's density check must therefore account for the macro's
 area. Treating the fill as grounded, run fill-1 estimates that it adds 2% to
 11% to the capacitance of the longest nets of 1.0. The estimate was not
 repeated for 1.1, and the effect on the macro's slack and clock skew was not
@@ -223,8 +226,9 @@ Inside the macro the router repaired antennas with diodes and jumpers, and the
 sign-off's antenna check passed on both releases (runs signoff-4 and
 eco1-signoff-1). The kit's antenna deck, in its stricter form that counts a
 diode only on the levels where it is already joined, found no marker on the
-final GDS of release 1.0 (run antenna-2) nor on that of release 1.1 (run
-antenna-eco1). The memories' own LEFs give gate areas on every input, which
+final GDS of release 1.0 (run antenna-2), on that of release 1.1 (run
+antenna-eco1) or on that of release 2.0 (run antenna-compact), whose own
+sign-off antenna check passed too (run compact-signoff-2). The memories' own LEFs give gate areas on every input, which
 both the router and the sign-off read.
 
 Crosstalk

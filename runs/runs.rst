@@ -85,6 +85,8 @@ crosstalk-5            crosstalk, eco1-5     +0.220 x  --        +0.074 x  --   
 crosstalk-compact-2    crosstalk, compact-2  +0.192 x  --        +0.074 x  --         --    --
 reset-width-compact-2  reset pins            --        --        --        --         --    --
 views-compact          compact views         --        --        --        --         --    --
+antenna-compact        stricter deck, 2.0    --        --        --        --         0 a   --
+fill-compact           fill, density, 2.0    --        --        --        --         8 d   --
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -93,7 +95,7 @@ slack is that of ``make timing`` on the placed design, and an overflow in
 brackets is that of the flow's global route after the tree, against the
 reduced capacities. DRC counts marked r are the
 router's own, which does not see the memories' drawn metal, counts marked a
-are markers of the stricter antenna deck, and the count marked d is the
+are markers of the stricter antenna deck, and the counts marked d are the
 number of density rules still failing after the kit's fill on a copy. Areas include
 the eight SRAMs (956,869 um2) and leave fill out.
 
@@ -136,3 +138,5 @@ Records:
 * ``fill-eco1.rst``: the kit's fill and density rules on a copy of the GDS of release 1.1, against those of 1.0 (run fill-eco1).
 * ``compact-floorplan.rst``: the floorplan trials of the compact derivative at placement and global route, the partial blockages that failed, the read registers and the reset trees (runs compact-t1 to compact-2).
 * ``compact.rst``: the sign-off of the compact derivative, its crosstalk, reset pins, checks and views, and the table against release 1.1 (runs compact-signoff-1, compact-signoff-2, crosstalk-t7a, crosstalk-5, crosstalk-compact-1 and -2, reset-width-compact-1 and -2, views-compact, rebuild-check).
+* ``antenna-compact.rst``: the stricter antenna deck on the final GDS of release 2.0 (run antenna-compact).
+* ``fill-compact.rst``: the kit's fill and density rules on a copy of the final GDS of release 2.0 (run fill-compact).
