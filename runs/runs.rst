@@ -87,6 +87,7 @@ reset-width-compact-2  reset pins            --        --        --        --   
 views-compact          compact views         --        --        --        --         --    --
 antenna-compact        stricter deck, 2.0    --        --        --        --         0 a   --
 fill-compact           fill, density, 2.0    --        --        --        --         8 d   --
+release-4              release 2.0, 3 levels  +0.727    0.000     +0.076    0          0     1,583,361
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -140,3 +141,4 @@ Records:
 * ``compact.rst``: the sign-off of the compact derivative, its crosstalk, reset pins, checks and views, and the table against release 1.1 (runs compact-signoff-1, compact-signoff-2, crosstalk-t7a, crosstalk-5, crosstalk-compact-1 and -2, reset-width-compact-1 and -2, views-compact, rebuild-check).
 * ``antenna-compact.rst``: the stricter antenna deck on the final GDS of release 2.0 (run antenna-compact).
 * ``fill-compact.rst``: the kit's fill and density rules on a copy of the final GDS of release 2.0 (run fill-compact).
+* ``release-20.rst``: release 2.0, ``make signoff`` with ``--release`` on the three configurations from a clean checkout (run release-4).
