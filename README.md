@@ -47,8 +47,11 @@ checkout of that commit (run release-4, runs/release-20.rst) rebuilt the 1.0
 and ECO layouts byte for byte, laid out the derivative, and gave **SIGNOFF
 PASS** from the sign-off command on all three configurations with nothing
 open, and the project's own checks on the three layouts pass. Later commits
-change only this README, the release note, records and the integration notes,
-which `make signoff` does not read. Release 1.1 stays commit 857f73e (run
+change only documents (this README, the release note, the plan, the
+integration notes), records, and the text of the project's own `fill_density`
+row in `signoff/pending`, which the sign-off command does not judge; the
+lock and design checks pass on the latest commit for all three
+configurations. Release 1.1 stays commit 857f73e (run
 release-3) and release 1.0 commit 0200168 (run release-1), and `make signoff`
 still rebuilds both layouts. The release runs leave out the kit's extra DRC
 rules, as the sign-off command does for a release of over 10,000 cells; runs
