@@ -172,8 +172,9 @@ check on the placed design, and the four-state reset run, and then the compact
 flow of 2.0 through global placement in a variant of its own, with the compact
 floorplan check (pin order against the released order), equivalence of its
 netlist with the 1.1 RTL and the early check of the compact configuration.
-From a clean clone with an empty home folder it took 17 min 52 s at commit
-ed025e2, pinned to four cores while sign-off runs used the others.
+From a clean clone with an empty home folder it took 12 min 49 s at commit
+b35c4fd on cores 0 to 7 of an otherwise idle machine (17 min 52 s at commit
+ed025e2, pinned to four cores while sign-off runs used the others).
 
 Other targets:
 
