@@ -1,5 +1,8 @@
 # Cubeb-TRK crosstalk share of slack
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 set mode $::env(XTALK_MODE)
 set corner $::env(XTALK_CORNER)
 set out_dir $::env(XTALK_DIR)
@@ -13,7 +16,7 @@ set worst_count 10
 set stage_count 3
 set stem $out_dir/${mode}_$corner
 
-foreach file [list $::env(XTALK_ODB) $spef constraints/$mode.sdc] {
+foreach file [list $::env(XTALK_ODB) $spef $sdc_dir/$mode.sdc] {
     if {![file readable $file]} { error "cannot read $file" }
 }
 puts "Crosstalk share of $check slack, mode $mode, $corner corner"
@@ -33,7 +36,7 @@ read_db $::env(XTALK_ODB)
 # keeps each net's reduced model from the first reading.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
