@@ -20,6 +20,11 @@ DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 MODES := func shift capture
 
+# Constraints by mode, and the layout's own; the speed grade has a folder of its
+# own, which its targets name
+SDC_DIR ?= constraints
+FLOW_SDC = $(SDC_DIR)/flow.sdc
+
 # Pin flow jobs to 8 cores
 CPUS ?= 0-7
 THREADS := 8
@@ -32,13 +37,14 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 export PROJECT_DIR := $(PROJECT)
-export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES
+export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
 
 .PHONY: all synth floorplan place cts grt route route-repair finish skew outline routed-picture congestion-picture views views-check \
   signoff final-checks signoff-run step timing congestion picture ci-flow ci-checks \
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
-  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk
+  compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk \
+  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk
 
 all: place timing
 
@@ -47,9 +53,9 @@ synth:
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	@echo "Synthesizing cubeb_trk with LANES=$(LANES)"
 	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) NUM_CORES=$(THREADS) \
-	  DESIGN_NAME=cubeb_trk SYNTH_SDC=constraints/flow.sdc DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  DESIGN_NAME=cubeb_trk SYNTH_SDC=$(FLOW_SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  $(PINNED) $(SYNTH_CMD) 2>&1 | tee $(LOGS)/1_2_synth.log
-	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # Lay out pins, scan flops, macros and the power grid
@@ -75,7 +81,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # Build the clock trees and repair timing after them
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(FLOW_CONFIG) | tail -1)
 cts:
-	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) RESET_TREE_BUFFER="$(call flow_setting,RESET_TREE_BUFFER)" \
 	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
@@ -93,7 +99,7 @@ route:
 # counted. It reads the router's 5_route.odb and writes its own database, which
 # the finishing stage reads.
 route-repair:
-	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
@@ -278,8 +284,8 @@ ci-flow: synth floorplan
 
 ci-checks:
 	@for sdc in flow $(MODES); do \
-	  echo "Checking the floorplan with constraints/$$sdc.sdc"; \
-	  CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_SDC=constraints/$$sdc.sdc \
+	  echo "Checking the floorplan with $(SDC_DIR)/$$sdc.sdc"; \
+	  CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_SDC=$(SDC_DIR)/$$sdc.sdc \
 	    $(PNR_CMD) scripts/flow_check.tcl > $(REPORTS)/check_$$sdc.rpt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$sdc.rpt; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -355,7 +361,7 @@ eco1-synth: eco1-source
 eco1: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	set -o pipefail; RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) START_ODB=$(RESULTS)/6_final.odb \
-	  ECO_LOGIC_TCL=$(ECO1_DIR)/logic.tcl PROJECT_SDC=$(PROJECT)/constraints/flow.sdc \
+	  ECO_LOGIC_TCL=$(ECO1_DIR)/logic.tcl PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
@@ -485,4 +491,101 @@ compact-ci-steps:
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_compact.toml \
 	  EARLY_DEF=$(COMPACT_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-compact
 
-ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci
+# Speed grade, release 3.0: the patched copy of release 1.1 synthesised again
+# for the 7.636 ns core clock and laid out in the compact derivative's outline,
+# with the constraints of constraints/fast/
+FAST_DIR := build/fast
+FAST_VARIANT ?= fast
+FAST_SDC_DIR := constraints/fast
+FAST_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
+FAST_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
+FAST_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
+FAST = $(MAKE) --no-print-directory FLOW_VARIANT=$(FAST_VARIANT) FLOW_CONFIG=flow/fast.mk SDC_DIR=$(FAST_SDC_DIR) \
+  DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAST_DIR)/design.json)"
+fast-source: eco1-source
+	mkdir -p $(FAST_DIR)
+	python3 scripts/eco_design.py $(ECO1_SOURCE) --flow-config flow/fast.mk --flow-sdc $(FAST_SDC_DIR)/flow.sdc \
+	  --core-period 7.636 > $(FAST_DIR)/design.json
+
+fast-synth: fast-source
+	$(FAST) synth
+
+# Lay out the speed grade from its netlist to the GDS, each stage saving its
+# database; FAST_STAGES restarts from a later stage
+FAST_STAGES ?= floorplan place cts grt route route-repair finish
+fast:
+	$(FAST) $(FAST_STAGES)
+
+# Write the feed points of the speed grade's static drop check from its routed
+# DEF, under the chip straps' assumption of release 1.0
+fast-power-sources:
+	python3 scripts/power_sources.py $(FAST_RESULTS)/6_final.def signoff/fast_power_sources.toml
+
+# Write the speed grade's hand-off views into a folder of their own
+FAST_VIEW_DIR := $(PROJECT)/build/views-fast
+fast-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=fast SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(FAST_VIEW_DIR)
+
+# Run the project's own checks on the speed grade's layout: the floorplan with
+# pin sides and order against the released DEF of release 1.0, chains at their
+# stated lengths, the four-state reset run, the scan shift and the reset pin
+# widths on its sign-off parasitics
+FAST_CHAIN_LENGTHS ?= $(COMPACT_CHAIN_LENGTHS)
+FAST_PIN_REFERENCE ?= $(COMPACT_PIN_REFERENCE)
+FAST_SIGNOFF_OUT := build/signoff/fast
+fast-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/fast.mk CHECK_DEF=$(FAST_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(FAST_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=fast CHECK_ODB=$(FAST_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(FAST_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FAST_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-fast FOURSTATE_RTL=$(PROJECT)/$(ECO1_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FAST_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-fast || status=1; \
+	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(FAST_RESULTS)/6_final.v \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-fast || status=1; \
+	exit $$status
+
+# Run the speed grade's sign-off; pass --record or --release in FAST_SIGNOFF_ARGS
+FAST_SIGNOFF_ARGS ?=
+fast-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_fast.toml -j $(THREADS) --out $(FAST_SIGNOFF_OUT) $(FAST_SIGNOFF_ARGS)
+
+# Draw the speed grade's routed layout and the congestion map of its global route
+fast-pictures: $(FAST_RESULTS)/6_final.def $(FAST_RESULTS)/5_1_grt.def
+	PICTURE_DEF=$(FAST_RESULTS)/6_final.def PICTURE_FILE=runs/fast.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(FAST_LOGS)/routed_picture.log 2>&1
+	PICTURE_DEF=$(FAST_RESULTS)/5_1_grt.def PICTURE_FILE=runs/fast-congestion.png MIN_ROUTING_LAYER=Metal1 \
+	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(FAST_LOGS)/congestion_picture.log 2>&1
+
+# Time the speed grade with and without the router's crosstalk, on its
+# sign-off parasitics and its own constraints
+fast-crosstalk:
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=fast SDC_DIR=$(FAST_SDC_DIR) XTALK_DIR=$(PROJECT)/build/crosstalk-fast \
+	  XTALK_SPEF_DIR=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics
+
+# Lay out the speed grade through global placement and check it, prove its
+# netlist against the 1.1 RTL and run the early sign-off check on it, for CI.
+# It works in a variant of its own, which leaves a routed layout alone.
+fast-ci: fast-source
+	$(MAKE) --no-print-directory fast-ci-steps FAST_VARIANT=fast-ci
+
+fast-ci-steps:
+	$(FAST) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
+	$(FAST) equivalence EQUIV_DIR=build/flow/equivalence-fast
+	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_fast.toml \
+	  EARLY_DEF=$(FAST_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast
+
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci fast-ci
+
+# Time both stages of the twiddle multiply at the slow corner with OCV, on the
+# synthesised netlist or, with TWIDDLE_ODB and TWIDDLE_WIRES=placement, a placement
+TWIDDLE_ODB ?= $(RESULTS)/1_synth.odb
+TWIDDLE_WIRES ?= none
+TWIDDLE_LOGIC_LIMIT ?= 6.2
+twiddle-timing:
+	TIMING_ODB=$(TWIDDLE_ODB) TIMING_WIRES=$(TWIDDLE_WIRES) TWIDDLE_LOGIC_LIMIT=$(TWIDDLE_LOGIC_LIMIT) \
+	  $(PINNED) $(PNR_CMD) scripts/twiddle_timing.tcl > $(REPORTS)/twiddle_$(notdir $(basename $(TWIDDLE_ODB))).rpt 2>&1; \
+	  status=$$?; grep -E '^(TWIDDLE|FAIL|period|no wire|wires)' $(REPORTS)/twiddle_$(notdir $(basename $(TWIDDLE_ODB))).rpt; exit $$status
+.PHONY: twiddle-timing

@@ -1,12 +1,15 @@
 # Cubeb-TRK timing of one mode at the slow corner
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 # Read the slow corner and the layout
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_liberty $::env(SRAM_DIR)/lib/${name}_slow_1p08V_125C.lib
 }
 read_db $::env(TIMING_ODB)
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $sdc_dir/$::env(MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,5 +1,8 @@
 # Cubeb-TRK timing models
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
@@ -23,7 +26,7 @@ proc set_driving_cell {args} {
     lappend ::port_drivers $args
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write the timing model of this mode and corner

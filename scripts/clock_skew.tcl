@@ -1,5 +1,8 @@
 # Cubeb-TRK clock arrivals
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 set corner $::env(SKEW_CORNER)
 set corner_files [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
@@ -13,7 +16,7 @@ foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
 }
 read_db $::env(SKEW_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # Read extracted wires where given, else estimate them from the placement

@@ -11,6 +11,9 @@ def main():
                                      "source, bench and model path pointing into the copy.")
     parser.add_argument("copy", help="folder of the patched copy, relative to the repository root")
     parser.add_argument("--flow-config", help="layout settings of the level, if not those of release 1.0")
+    parser.add_argument("--flow-sdc", help="layout constraints of the level, if not those of release 1.0")
+    parser.add_argument("--core-period", type=float,
+                        help="core clock period and target in ns, if not those of release 1.0")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.copy, "design.json")) as handle:
@@ -28,6 +31,14 @@ def main():
     design["model"] = moved(design["model"])
     if arguments.flow_config:
         design["flow"]["config"] = arguments.flow_config
+    if arguments.flow_sdc:
+        design["flow"]["sdc"] = [arguments.flow_sdc]
+    if arguments.core_period:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+        if len(clocks) != 1:
+            raise SystemExit("the design file does not name the core clock once")
+        clocks[0]["period_ns"] = arguments.core_period
+        clocks[0]["target_ns"] = arguments.core_period
     print(json.dumps(design, indent=2))
 
 

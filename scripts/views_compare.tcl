@@ -1,5 +1,8 @@
 # Cubeb-TRK port timing, flat or by model
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 set side $::env(COMPARE_SIDE)
 set corner $::env(COMPARE_CORNER)
 set mode $::env(COMPARE_MODE)
@@ -20,15 +23,15 @@ if {$side eq "flat"} {
     link_design cubeb_trk
     read_spef $::env(COMPARE_PARASITICS)/$signoff_corner.spef
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $sdc_dir/$mode.sdc
 } else {
     read_liberty $::env(COMPARE_MODEL)
     read_verilog $::env(COMPARE_TOP)
     link_design cubeb_chip
     # Take the clocks, derates, drivers, loads and port budgets of the mode. The
     # model's delays are nominal, so the chip's derates apply to them as to any cell.
-    source constraints/clocks.sdc
-    source constraints/ports.sdc
+    source $sdc_dir/clocks.sdc
+    source $sdc_dir/ports.sdc
 }
 set_propagated_clock [all_clocks]
 puts "Loaded the $side view of $mode at $corner"

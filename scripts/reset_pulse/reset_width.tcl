@@ -1,5 +1,8 @@
 # Reset pin arrivals of the routed block
 
+# Constraints folder of the configuration, constraints/ unless SDC_DIR names another
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
 set corner $::env(WIDTH_CORNER)
 set corner_names {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
@@ -18,7 +21,7 @@ read_spef $::env(WIDTH_PARASITICS)/$signoff_corner.spef
 
 # Take the clocks, derates, drivers and loads of the functional or test mode
 set mode $::env(WIDTH_MODE)
-source constraints/clocks.sdc
+source $sdc_dir/clocks.sdc
 set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
