@@ -66,3 +66,6 @@ crosstalk:
 ECO_SYNTH = $(PINNED) $(SYNTH_TOOL) --threads $(THREADS) \
   --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(addprefix --dont-use ,$(DONT_USE_CELLS) 'sg13g2_sdf*') --same-polarity --top $(1) --sdc $(2) -o $(3) $(4)
+
+# Layers of the nets that the speed grade's crosstalk plan names
+export PNR_NET_ROUTING_TCL := $(CURDIR)/tools/laypnr_net_routing.tcl
