@@ -19,6 +19,7 @@ LANES ?= 12
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 MODES := func shift capture
+CROSSTALK_PLAN_TCL ?=
 
 # Constraints by mode, and the layout's own; the speed grade has a folder of its
 # own, which its targets name
@@ -44,7 +45,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
   compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk \
-  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk
+  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk
 
 all: place timing
 
@@ -96,13 +97,14 @@ route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair the routed design on the sign-off's extraction, with crosstalk
-# counted. It reads the router's 5_route.odb and writes its own database, which
+# counted, and with the net rules of CROSSTALK_PLAN_TCL where a level has them.
+# It reads the router's 5_route.odb and writes its own database, which
 # the finishing stage reads.
 route-repair:
 	set -o pipefail; RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
-	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 \
+	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 CROSSTALK_PLAN_TCL="$(CROSSTALK_PLAN_TCL)" \
 	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_route_repair.log
 
 # Write the final database, DEF and netlist from the routed repair, then merge
@@ -500,7 +502,12 @@ FAST_SDC_DIR := constraints/fast
 FAST_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
 FAST_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
 FAST_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(FAST_VARIANT)
-FAST = $(MAKE) --no-print-directory FLOW_VARIANT=$(FAST_VARIANT) FLOW_CONFIG=flow/fast.mk SDC_DIR=$(FAST_SDC_DIR) \
+# FAST_CROSSTALK_PLAN=1 gives the net rules of the crosstalk plan in global
+# routing and the routed repair, as the trials fast-t2a to fast-t2e did; the
+# released layout is routed without them
+FAST_CROSSTALK_PLAN ?= 0
+FAST_PLAN_ARGS = $(if $(filter 1,$(FAST_CROSSTALK_PLAN)),CROSSTALK_PLAN_TCL=$(PROJECT)/flow/fast_net_rules.tcl FAST_PLAN_GRT=1)
+FAST = $(MAKE) --no-print-directory FLOW_VARIANT=$(FAST_VARIANT) FLOW_CONFIG=flow/fast.mk SDC_DIR=$(FAST_SDC_DIR) $(FAST_PLAN_ARGS) \
   DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAST_DIR)/design.json)"
 fast-source: eco1-source
 	mkdir -p $(FAST_DIR)
@@ -564,6 +571,16 @@ fast-pictures: $(FAST_RESULTS)/6_final.def $(FAST_RESULTS)/5_1_grt.def
 fast-crosstalk:
 	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=fast SDC_DIR=$(FAST_SDC_DIR) XTALK_DIR=$(PROJECT)/build/crosstalk-fast \
 	  XTALK_SPEF_DIR=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics
+
+# Extract a trial layout of the speed grade as the sign-off does, from a copy
+# of its configuration that names the trial's variant, and time it with and
+# without crosstalk
+fast-trial-crosstalk:
+	mkdir -p $(FAST_DIR)
+	sed 's|cubeb_trk/fast/|cubeb_trk/$(FAST_VARIANT)/|' signoff/cubeb_trk_fast.toml > $(FAST_DIR)/$(FAST_VARIANT).toml
+	$(PINNED) signoff run $(FAST_DIR)/$(FAST_VARIANT).toml -j $(THREADS) --only parasitics --out build/signoff/$(FAST_VARIANT)
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(FAST_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-$(FAST_VARIANT) XTALK_SPEF_DIR=$(PROJECT)/build/signoff/$(FAST_VARIANT)/parasitics
 
 # Lay out the speed grade through global placement and check it, prove its
 # netlist against the 1.1 RTL and run the early sign-off check on it, for CI.

@@ -31,6 +31,12 @@ if {[info exists ::env(PNR_CROSSTALK_TCL)]} {
 }
 source $::env(PROJECT_DIR)/flow/fastroute.tcl
 
+# Give the crosstalk plan's net rules again where a level has them, for the
+# nets that the repair buffers or routes anew
+if {[info exists ::env(CROSSTALK_PLAN_TCL)] && $::env(CROSSTALK_PLAN_TCL) ne ""} {
+    source $::env(CROSSTALK_PLAN_TCL)
+}
+
 # Extract as the sign-off does: the kit's rules, its via resistances, and the
 # capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
 proc extract {} {
