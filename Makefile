@@ -45,7 +45,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
   compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk \
-  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk
+  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check
 
 all: place timing
 
@@ -154,9 +154,10 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Check the views as a chip would read them, and compare the models' port
 # timing with the flat block on sign-off's parasitics
-VIEWS_CHECK_DIR := $(PROJECT)/build/views-check
+VIEWS_CHECK_DIR ?= $(PROJECT)/build/views-check
+VIEWS_COMPARE_ARGS ?=
 VIEWS_CHECK_LEF ?= $(VIEW_DIR)/cubeb_trk.lef
-SIGNOFF_PARASITICS := $(PROJECT)/build/signoff/full/parasitics
+SIGNOFF_PARASITICS ?= $(PROJECT)/build/signoff/full/parasitics
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
@@ -183,29 +184,32 @@ views-check:
 	      > $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log 2>&1 || { tail -3 $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log; status=1; }; \
 	  done; \
 	done; \
-	python3 scripts/views_compare.py $(VIEWS_CHECK_DIR)/flat_*.tsv $(VIEWS_CHECK_DIR)/model_*.tsv \
+	python3 scripts/views_compare.py $(VIEWS_COMPARE_ARGS) $(VIEWS_CHECK_DIR)/flat_*.tsv $(VIEWS_CHECK_DIR)/model_*.tsv \
 	  | tee $(VIEWS_CHECK_DIR)/compare.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
 # Rebuild release 1.0 from the RTL to the GDS, apply ECO 1 to it, lay out the
-# compact derivative, and run the three sign-offs and the project's own checks
-# on the three layouts, with the crosstalk timing of the compact one. Every
-# step runs, and any failure fails the target at the end.
+# compact derivative and the speed grade, and run the four sign-offs and the
+# project's own checks on the four layouts, with the crosstalk timing of the
+# compact derivative and the speed grade. Every step runs, and any failure
+# fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
 	$(MAKE) --no-print-directory eco1-synth eco1 eco1-views
 	$(MAKE) --no-print-directory compact-synth compact compact-views
+	$(MAKE) --no-print-directory fast-synth fast fast-views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run \
-	  compact-checks compact-signoff-run compact-crosstalk; do \
+	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
 	python3 scripts/signoff_figures.py $(SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(ECO1_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(COMPACT_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
+	python3 scripts/signoff_figures.py $(FAST_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	exit $$status
 
 # Check the floorplan and the scan chains on the final layout, each chain at
@@ -533,6 +537,13 @@ FAST_VIEW_DIR := $(PROJECT)/build/views-fast
 fast-views:
 	$(MAKE) --no-print-directory views FLOW_VARIANT=fast SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(FAST_VIEW_DIR)
 
+# Check the speed grade's views as a chip would read them, and compare their
+# port timing with the flat block on its sign-off parasitics
+fast-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_VARIANT=fast SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(FAST_VIEW_DIR) \
+	  VIEWS_CHECK_DIR=$(PROJECT)/build/views-check-fast SIGNOFF_PARASITICS=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics \
+	  VIEWS_COMPARE_ARGS="--core-period 7.636"
+
 # Run the project's own checks on the speed grade's layout: the floorplan with
 # pin sides and order against the released DEF of release 1.0, chains at their
 # stated lengths, the four-state reset run, the scan shift and the reset pin
@@ -551,7 +562,8 @@ fast-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FAST_RESULTS)/6_final.v \
 	  SCAN_SHIFT_BUILD=build/scan_shift-fast || status=1; \
 	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(FAST_RESULTS)/6_final.v \
-	  RESET_PULSE_PARASITICS=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-fast || status=1; \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(FAST_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-fast \
+	  RESET_WIDTH_ARGS="--core-period 7.636" || status=1; \
 	exit $$status
 
 # Run the speed grade's sign-off; pass --record or --release in FAST_SIGNOFF_ARGS
@@ -604,5 +616,5 @@ TWIDDLE_LOGIC_LIMIT ?= 6.2
 twiddle-timing:
 	TIMING_ODB=$(TWIDDLE_ODB) TIMING_WIRES=$(TWIDDLE_WIRES) TWIDDLE_LOGIC_LIMIT=$(TWIDDLE_LOGIC_LIMIT) \
 	  $(PINNED) $(PNR_CMD) scripts/twiddle_timing.tcl > $(REPORTS)/twiddle_$(notdir $(basename $(TWIDDLE_ODB))).rpt 2>&1; \
-	  status=$$?; grep -E '^(TWIDDLE|FAIL|period|no wire|wires)' $(REPORTS)/twiddle_$(notdir $(basename $(TWIDDLE_ODB))).rpt; exit $$status
+	  status=$$?; grep -E '^(TWIDDLE|FAIL|period|no wire|wires|twiddle stages)' $(REPORTS)/twiddle_$(notdir $(basename $(TWIDDLE_ODB))).rpt; exit $$status
 .PHONY: twiddle-timing

@@ -120,8 +120,11 @@ def read_spef(path, wanted):
 
 
 def read_def_lengths(path, wanted):
-    """Return {net: {layer: um}} of each wanted net's routed wire"""
+    """Return {net: {layer: um}} of each wanted net's routed wire, and
+    {net: {(instance, pin)}} of its connections"""
     lengths = {}
+    connections = {}
+    connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
     units = None
     segment = re.compile(r"(?:\+ ROUTED|NEW)\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)\s+\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
     with open(path) as handle:
@@ -143,8 +146,12 @@ def read_def_lengths(path, wanted):
                 net = name if name in wanted else None
                 if net is not None:
                     lengths[net] = defaultdict(float)
+                    connections[net] = set()
             if net is None:
                 continue
+            if "ROUTED" not in line and "NEW" not in line:
+                for instance, pin in connection.findall(line):
+                    connections[net].add((unescape(instance), pin))
             match = segment.search(line)
             if match:
                 layer, x1, y1, x2, y2 = match.groups()
@@ -158,7 +165,7 @@ def read_def_lengths(path, wanted):
     missing = wanted - set(lengths)
     if missing:
         raise SystemExit(f"{path}: no routed wire for {sorted(missing)[:5]}")
-    return lengths
+    return lengths, connections
 
 
 def main():
@@ -188,7 +195,17 @@ def main():
     endpoints = read_stages(arguments.stages)
     wanted = {net for endpoint in endpoints for net, _, _ in endpoint[4]}
     parasitics = read_spef(arguments.spef, wanted)
-    lengths = read_def_lengths(arguments.def_file, wanted)
+    lengths, connections = read_def_lengths(arguments.def_file, wanted)
+
+    # Each stage's pin must lie on its net in this DEF, or the stages belong
+    # to another layout
+    for path in arguments.stages:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s+(\S+)/(\S+)\s+loses .* net (\S+)$", line.rstrip("\n"))
+                if match and (match.group(1), match.group(2)) not in connections[match.group(3)]:
+                    raise SystemExit(f"{path}: {match.group(1)}/{match.group(2)} is not on net {match.group(3)} "
+                                     f"in {arguments.def_file}; the stages come from another layout")
 
     print(f"model: promotion to {', '.join(promote)} (use {100 * target_use:.1f}%) scales the coupling of the "
           f"length on Metal1 to Metal3 by use ratio; double spacing leaves {arguments.spacing_factor:.2f} of it; "

@@ -28,6 +28,7 @@ proc ns {time} { format %.3f [sta::time_sta_ui $time] }
 # Report the worst path of each stage of each multiplier: the Booth rows and
 # their reduction to carry-save rows, then the merge, rounding and saturation
 set failed 0
+set over 0
 foreach multiplier {u_surface.u_fft.u_multiplier u_surface.u_fft.u_multiplier3} {
     set stages [list \
         first [get_cells -quiet "$multiplier.operand_* $multiplier.digits_*"] [get_cells -quiet "$multiplier.saved_*"] \
@@ -66,6 +67,7 @@ foreach multiplier {u_surface.u_fft.u_multiplier u_surface.u_fft.u_multiplier3} 
         set logic [expr {$end_arrival - $output_arrival}]
         set bare [expr {$logic / $late_derate}]
         set verdict [expr {$bare <= $logic_limit ? "within" : "over"}]
+        if {$bare > $logic_limit} { set over 1 }
         puts [format "TWIDDLE %s %s slack %s ns, clock-to-output %.3f ns, logic %.3f ns with OCV, %.3f ns without (%s the limit), %s to %s" \
             $multiplier $stage [ns [$path slack]] $clock_to_output $logic $bare $verdict \
             [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
@@ -73,3 +75,9 @@ foreach multiplier {u_surface.u_fft.u_multiplier u_surface.u_fft.u_multiplier3} 
     }
 }
 if {$failed} { error "twiddle stages not all timed" }
+if {$over} {
+    puts "FAIL  a twiddle stage needs more logic than the limit of $logic_limit ns"
+    error "twiddle stage over the limit"
+}
+puts "twiddle stages: all within $logic_limit ns of logic without derate"
+

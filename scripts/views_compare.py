@@ -5,7 +5,8 @@ import csv
 import sys
 from collections import defaultdict
 
-# Clock periods by mode, from the constraints
+# Clock periods by mode, from the constraints; --core-period sets the core
+# clock of func and capture for a level with another
 PERIODS = {
     "func": {"core_clk": 8.146, "host_clk": 20.0},
     "capture": {"core_clk": 8.146, "host_clk": 20.0},
@@ -34,7 +35,11 @@ def main():
     parser.add_argument("--share", type=float, default=0.02, help="allowed share of the period")
     parser.add_argument("--reference", nargs="+", default=[],
                         help="model tables of another release, which take the place of the flat side")
+    parser.add_argument("--core-period", type=float, help="core clock period of func and capture, ns")
     args = parser.parse_args()
+    if args.core_period:
+        for mode in ("func", "capture"):
+            PERIODS[mode]["core_clk"] = args.core_period
 
     rows = read_rows(args.tables, args.reference)
     worst = {}

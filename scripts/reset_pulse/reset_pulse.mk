@@ -6,6 +6,7 @@ RESET_PULSE_PARASITICS ?= $(SIGNOFF_PARASITICS)
 RESET_PULSE_WIDTHS ?= 500,1000,2000,4000,7000
 RESET_PULSE_CPUS ?= $(CPUS)
 RESET_PULSE_ARGS ?=
+RESET_WIDTH_ARGS ?=
 RESET_PULSE_SIM := tools/reset_pulse/simulate.sh
 RESET_PULSE_RUN = taskset -c $(RESET_PULSE_CPUS) python3 scripts/reset_pulse/reset_pulse.py \
   --netlist $(RESET_PULSE_NETLIST) --simulate $(RESET_PULSE_SIM) --build $(RESET_PULSE_BUILD) \
@@ -20,7 +21,7 @@ reset-pulse:
 reset-width:
 	@mkdir -p $(RESET_PULSE_BUILD)
 	taskset -c $(RESET_PULSE_CPUS) python3 scripts/reset_pulse/reset_width.py --netlist $(RESET_PULSE_NETLIST) \
-	  --parasitics $(RESET_PULSE_PARASITICS) --build $(RESET_PULSE_BUILD)
+	  --parasitics $(RESET_PULSE_PARASITICS) --build $(RESET_PULSE_BUILD) $(RESET_WIDTH_ARGS)
 
 # Add the timed cases on the delays that reset-width wrote
 reset-pulse-timed: reset-width

@@ -84,7 +84,10 @@ def main():
     parser.add_argument("--core", type=float, default=0.5, help="stated shortest core reset in ns")
     parser.add_argument("--host", type=float, default=0.5, help="stated shortest host reset in ns")
     parser.add_argument("--scan", type=float, default=1.0, help="stated shortest reset in scan mode in ns")
+    parser.add_argument("--core-period", type=float, default=PERIODS["core"],
+                        help="core clock period in ns, for a level with another than release 1.0's")
     args = parser.parse_args()
+    PERIODS["core"] = args.core_period
     os.makedirs(args.build, exist_ok=True)
     stated = {"core": args.core, "host": args.host}
     passed = 0
