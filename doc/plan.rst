@@ -604,6 +604,108 @@ lost their margin to crosstalk with the single-drive flop. The buffers of the
 reset trees are 4x buffers, so that the reset pins' transitions stay short
 enough for the 1 ns reset that the tester applies in scan mode.
 
+Speed grade (release 3.0)
+-------------------------
+
+Some chips run their synthesizer at 64 times the 2.046 MHz sample rate. The
+speed grade ``cubeb_trk_fast`` is release 2.0 at that clock: the function of
+release 1.1 (the patched copy, its model and bench), in the compact outline
+with the same pins on the same edges in the same order, with the core clock at
+7.636 ns (130.96 MHz, not slower than 64 x 2.046 MHz = 130.944 MHz). Its
+limits scale every budget that the requirements give as a share of the core
+period and keep the rest:
+
+=================================== =================== ===================
+item                                release 2.0         release 3.0
+=================================== =================== ===================
+core clock, func and capture        8.146 ns            7.636 ns
+setup uncertainty, core clock (3%)  0.245 ns            0.230 ns
+``smp_`` outside (65%)              5.3 ns              4.964 ns
+``irq_`` outside (45%)              3.7 ns              3.437 ns
+``scan_`` outside, func and         3.3 ns              3.055 ns
+capture (40%)
+host clock, ``reg_`` outside        20 ns, 8 ns         the same
+shift, both clocks                  40 ns, 16 ns        the same
+hold uncertainty, OCV               0.05 ns, 5%         the same
+die                                 at most             the same goal
+                                    2,206,700 um2
+=================================== =================== ===================
+
+The constraints are ``constraints/fast/``, arranged as release 1.0's (clocks,
+ports, crossings, and one file for each mode and for the layout). The
+crossings keep one core period as their bound, now 7.636 ns; each still holds
+for the reason written beside it, since the synchronised strobe follows the
+held data by at least two core cycles. The constraints of releases 1.0 to 2.0
+are unchanged.
+
+Budgets inside the block at the slow corner:
+
+================================ =========================== ===========================
+path                             release 2.0                 release 3.0
+================================ =========================== ===========================
+``smp_`` inputs to registers     8.146 - 5.3 - 0.245 = 2.60  7.636 - 4.964 - 0.230 = 2.44
+``irq_`` outputs                 8.146 - 3.7 - 0.245 = 4.20  7.636 - 3.437 - 0.230 = 3.97
+``scan_`` ports, func, capture   8.146 - 3.3 - 0.245 = 4.60  7.636 - 3.055 - 0.230 = 4.35
+``reg_`` ports                   20 - 8 - 0.6 = 11.4         the same
+twiddle stage, logic without     about 6.5                   (7.636 - 0.230 - 0.35) / 1.05
+derate                                                       - 0.46 = 6.26, about 6.2
+================================ =========================== ===========================
+
+All in ns. Synthesis for 7.636 ns gives the twiddle stages 2.86 to 4.39 ns of
+logic, and fast-1's placement 4.44 to 5.39 ns, within the 6.2 ns limit (run
+record of the speed grade's trials).
+
+Cycle budgets do not change. The block period is 8,192 x 64 = 524,288 core
+cycles, 4.0035 ms at 7.636 ns against the 4.0039 ms of 8,192 samples at
+2.046 MHz. An update of 32 passes at L = 12 takes the 262,711 cycles measured
+on releases 1.0 to 2.0 (567 over 32 x 8,192), 2.006 ms instead of 2.140 ms,
+and the sign-off measures the update overhead again on the speed grade.
+
+Layout. The netlist is synthesised again for 7.636 ns and laid out by the
+compact flow: outline, floorplan, pin script, grid and feed points are those of
+release 2.0. Its cell area is 0.07% above 2.0's (487,660 against 487,341 um2 of
+standard cells), so the placed density does not move. Power rises with the
+clock, and the static drop, 0.127% on 2.0 with 92 feed points on each rail, is
+measured again on the speed grade's database.
+
+Crosstalk plan. With 2.0's crosstalk slacks, the register read into
+``u_registers.cack_rdata`` (capture) and the squarers fed by the surface read
+registers end at about -0.30 and -0.22 ns at 7.636 ns (review item G1). The
+estimate takes each net that those paths lost most on from release 2.0's
+crosstalk report, with its coupling share from the sign-off's extraction and its
+length by layer from the routed DEF, and scales the loss for Metal4/Metal5
+promotion (by the layers' use, 13.5% against about 40% on Metal2 and Metal3)
+and for double spacing (an assumed 0.40 of the same-layer coupling):
+
+============================ ========= ======== ======== ======== ========
+net                          length    loss in  left,    left,    left,
+                             (um)      2.0      promoted spaced   both
+============================ ========= ======== ======== ======== ========
+``u_surface_ram0.rdata[14]`` 801       1.138    0.635    0.455    0.254
+squarer logic, 4 nets        10 to 133 0.068 to 0.023 to 0.027 to 0.009 to
+                                       0.136    0.057    0.054    0.023
+``u_regport.creq_addr[0]``   196       0.197    0.067    0.079    0.027
+``u_regport.creq_addr[10]``  208       0.209    0.114    0.084    0.046
+``u_surface.host_surf_ack``  294       0.133    0.076    0.053    0.031
+read multiplexer, 12 nets    65 to 541 0.106 to 0.036 to 0.042 to 0.014 to
+                                       0.670    0.370    0.268    0.148
+============================ ========= ======== ======== ======== ========
+
+Losses in ns; every net and endpoint is in the record of the crosstalk
+estimate. With both rules the estimate puts the worst endpoint,
+``cack_rdata[24]`` in capture mode, at +0.322 ns and the squarers at +0.95 ns;
+with promotion alone at +0.089 ns. The rules are written as queries
+(``flow/fast_net_rules.tcl``), because synthesis for the new period names the
+multiplexer's nets anew: the surface read registers' outputs, the address
+registers' outputs, the surface acknowledge, and the multiplexer's nets between
+them and ``cack_rdata`` whose pins spread over more than 100 um. In the trials
+the rules overflowed global routing at the surface read registers or left a
+failing repair, while the layout without them, whose routed repair counts
+crosstalk, kept +0.212 ns on the sign-off's extraction; release 3.0 is routed
+without them. The RTL fallback of review item G1 (a register before the
+squarers, the register read data registered a cycle earlier) was not needed
+and the RTL is unchanged.
+
 Timing budget
 -------------
 
