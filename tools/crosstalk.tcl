@@ -197,6 +197,22 @@ lassign $squarers without_slack without_start without_end with_slack with_start 
 puts "SQUARERS $mode $corner $check without $without_slack ($without_start to $without_end)\
     with $with_slack ($with_start to $with_end)"
 
+# Time the core's register read data register, which the address registers
+# feed through the read multiplexer, without and with crosstalk
+set register_read_pins [get_pins -quiet {u_registers.cack_rdata*/D}]
+if {[llength $register_read_pins] == 0} { error "no register read data input found" }
+set register_read {}
+foreach terms {0 1} {
+    set_signoff_parts -crosstalk_terms $terms
+    set path [lindex [find_timing_paths -path_delay $side -to $register_read_pins] 0]
+    if {$path eq ""} { error "no $side path to the register read data" }
+    lappend register_read [ns [$path slack]] [name [get_property $path startpoint]] [name [$path pin]]
+}
+set_signoff_parts -crosstalk_terms 1
+lassign $register_read without_slack without_start without_end with_slack with_start with_end
+puts "REGREAD $mode $corner $check without $without_slack ($without_start to $without_end)\
+    with $with_slack ($with_start to $with_end)"
+
 # Time the reads of every 512x64 memory without and with crosstalk: into its
 # read register, and from that register on
 foreach memory {u_sample_ram0 u_sample_ram1 u_sample_ram2 u_sample_ram3 u_surface_ram0 u_surface_ram1} {

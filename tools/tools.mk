@@ -53,7 +53,7 @@ crosstalk:
 	      XTALK_SPEF_DIR=$(XTALK_SPEF_DIR) taskset -c $(XTALK_CPUS) $(PNR_CMD) -threads 4 \
 	      tools/crosstalk.tcl > $(XTALK_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { echo "FAIL  crosstalk of $$mode at the $$corner corner"; tail -3 $(XTALK_DIR)/$${mode}_$$corner.log; status=1; continue; }; \
-	    grep -E '^(XTALK|SQUARERS|READ)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
+	    grep -E '^(XTALK|SQUARERS|REGREAD|READ)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	    awk '/^XTALK/ && $$10 < 0 { print "FAIL  slack with crosstalk " $$10 " ns"; bad = 1 } END { exit bad }' \
 	      $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	  done; \
