@@ -142,8 +142,9 @@ checks, none over 2% of the period; run views-compact). Against the models of
 more than 2% of the period, because every path to a pin is routed anew:
 
 ============================== ================ ======================== =========
-ports                          check            largest change, 1.1 to   checks
-                                                2.0, slow corner (ns)    over 2%
+ports                          check            1.1 value to 2.0 value   checks
+                                                of the check that moved  over 2%
+                                                most, slow corner (ns)
 ============================== ================ ======================== =========
 ``smp_strobe``                 setup, hold      -0.227 to -0.759,        6
                                                 +0.687 to +1.141
@@ -155,6 +156,9 @@ ports                          check            largest change, 1.1 to   checks
 ``scan_en``                    setup (shift)    +2.025 to +2.906         1
 ============================== ================ ======================== =========
 
+The third column gives, for the port check that moved most, its value in 1.1
+and its value in 2.0; the change is their difference (for ``smp_armed``
++3.241 - 2.885 = 0.36 ns, the figure of the integration notes).
 The sample inputs may arrive up to 0.53 ns later before the clock edge but
 must be held up to 0.45 ns longer after it, and ``scan_out[2]`` comes 0.66 ns
 later.

@@ -142,3 +142,8 @@ Records:
 * ``antenna-compact.rst``: the stricter antenna deck on the final GDS of release 2.0 (run antenna-compact).
 * ``fill-compact.rst``: the kit's fill and density rules on a copy of the final GDS of release 2.0 (run fill-compact).
 * ``release-20.rst``: release 2.0, ``make signoff`` with ``--release`` on the three configurations from a clean checkout (run release-4).
+* ``crosstalk-estimate.rst``: the crosstalk estimate of review item G1 for the speed grade, from release 2.0's report rebuilt byte for byte (run rel20-rebuild), net by net, with Metal4/Metal5 promotion and double spacing.
+* ``fast-trials.rst``: the speed grade's synthesis against 2.0's, its twiddle stages, and the trials fast-1 to fast-t2e at placement and global route, with the net rules that overflowed (runs fast-1, fast-r, fast-t2a to fast-t2e).
+* ``fast.rst``: the sign-off of the speed grade, its crosstalk beside 2.0's with every 512x64 read, the squarers and ``cack_rdata`` named, its checks, reset widths and views, and the table against release 2.0 (runs fast-signoff-1, fast-signoff-2, crosstalk-fast-1, crosstalk-fast-1b, crosstalk-compact-2b, reset-width-fast, views-fast, views-compact-2b).
+* ``antenna-fast.rst``: the stricter antenna deck on the final GDS of release 3.0 (run antenna-fast).
+* ``fill-fast.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.0 (run fill-fast).

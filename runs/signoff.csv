@@ -47,3 +47,19 @@ cubeb_trk_compact,synth_cells,28900
 cubeb_trk_compact,timed_endpoints,41172
 cubeb_trk_compact,update_overhead_cycles,567
 cubeb_trk_compact,wire_length_um,1.79698e+06
+cubeb_trk_fast,bench_update_cycles,262711
+cubeb_trk_fast,bench_update_passes,32
+cubeb_trk_fast,cell_area_um2,630333
+cubeb_trk_fast,core_area_um2,2.1418e+06
+cubeb_trk_fast,die_area_um2,2.20652e+06
+cubeb_trk_fast,excepted_endpoints,4518
+cubeb_trk_fast,exceptions,17
+cubeb_trk_fast,hold_slack_ns,0.062934
+cubeb_trk_fast,max_delays_ns,7.636
+cubeb_trk_fast,period_ns,7.636
+cubeb_trk_fast,power_mw,22.1709
+cubeb_trk_fast,setup_slack_ns,0.264282
+cubeb_trk_fast,synth_cells,28877
+cubeb_trk_fast,timed_endpoints,41172
+cubeb_trk_fast,update_overhead_cycles,567
+cubeb_trk_fast,wire_length_um,1.82128e+06
