@@ -181,3 +181,47 @@ quarter less die does to routing, timing with crosstalk, the rows and the pins.
      - minor
      - The derivative has its own pin script, which keeps each pin's edge and order from the released DEF (``flow/pin_order.txt``, written from it) within windows that its floorplan gives. The 1.0 scripts are unchanged.
      - Floorplan check of pin sides and order against the released DEF; ``make signoff`` rebuilding the DEF of release-1 byte for byte
+
+Release 3.0
+-----------
+
+The speed grade was reviewed against the requirements, the whole plan and the
+kit's slow-corner Liberty views before any layout work; the review ran no flow.
+The speed grade keeps the function and the outline of 2.0, so the review looked
+at what 0.51 ns less period does to crosstalk, the twiddle stages, synthesis,
+the update and the static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - With 2.0's crosstalk slacks, ``u_registers.cack_rdata`` (capture) ends at 0.192 - 0.510 + 0.015 = -0.303 ns and the squarers fed by the surface read registers at 0.274 - 0.495 = -0.221 ns. The read registers at the pins with the double-drive flop are already in those figures, and an earlier memory clock helps neither path; only layer promotion and spacing are left, with no estimate of what they recover.
+     - serious
+     - The estimate took each net's loss from 2.0's crosstalk report (rebuilt byte for byte) and put both paths above zero with Metal4/Metal5 and double spacing (+0.322 ns at worst), or with promotion alone (+0.089 ns). The net rules, written as queries because synthesis names nets anew, overflowed global routing at the surface read registers in four trials and left the routed repair at -0.523 ns in the fifth. The layout without them, whose routed repair counts crosstalk, keeps +0.212 ns (func, squarers) and +0.226 ns (capture) with crosstalk, and the register read into ``cack_rdata`` +0.576 ns (capture); release 3.0 is routed without the rules. The RTL fallback was not needed and the RTL is unchanged.
+     - ``make fast-crosstalk`` on the 3.0 layout beside 2.0's, every 512x64 read, the squarers and ``cack_rdata`` named (runs crosstalk-fast-1, crosstalk-compact-2); the estimate (runs/crosstalk-estimate.rst) and the trials fast-t2a to fast-t2e (runs/fast-trials.rst); ``make signoff`` fails on any slack below zero with crosstalk
+   * - G2
+     - The FFT section allows about 6.5 ns of logic per twiddle stage: at the slow corner (0.46 + 6.5) x 1.05 = 7.31 ns against 7.636 - 0.230 - 0.35 = 7.06 ns.
+     - minor
+     - The limit for 3.0 is about 6.2 ns of logic without derate. Synthesis at 7.636 ns gives the four stages of the two multipliers 2.86 to 4.39 ns, and fast-1's placement 4.44 to 5.39 ns, with at least +0.77 ns of slack.
+     - ``make twiddle-timing`` on the synthesised netlist and on the placement, which fails over the limit (runs/fast-trials.rst)
+   * - G3
+     - The plan had the fast level use the patched copy's netlist, mapped for 8.146 ns, and also counted on synthesis for the new period.
+     - minor
+     - The patched copy is synthesised again at 7.636 ns (``make fast-synth``): 28,885 cells and 487,660 um2 of standard cells against 28,908 and 487,341 um2 for 2.0 (+0.07%), compared before placement. Equivalence and the RTL check prove the new netlist against the patched 1.1 RTL.
+     - Equivalence and RTL check in the fast sign-off; ``make fast-ci`` in CI; synthesis record in runs/fast-trials.rst
+   * - G4
+     - The update length of 262,700 cycles implies a drain of about 560 cycles, while the sizes table plans about 1,050.
+     - minor, not a fault
+     - None: 567 cycles over 32 x 8,192 were measured on 1.0, 1.1 and 2.0, so 262,711 cycles stands. Measured again on 3.0: 262,711 cycles for 32 passes, 567 over 32 x 8,192 (run fast-signoff-2).
+     - ``update_overhead_cycles`` goal in the fast sign-off
+   * - G5
+     - The plan expected the static drop near 0.14%, while 2.0's plan expected about 0.2% with 92 feed points.
+     - minor, not a fault
+     - None: 2.0 measured 0.127% with 92 feed points, and 7% more power gives about 0.14%. Measured on 3.0 with the workload's activity: 0.113% on VDD and 0.124% on VSS at 22.2 mW (run fast-signoff-2), below 2.0's, so the expectation of 0.14% was pessimistic.
+     - ``ir`` in the fast sign-off (``ir_drop_pct``)

@@ -184,28 +184,31 @@ The kit's filler was run on a copy of each release's final GDS, with fill
 kept out of the memory outlines below Metal5 and without the filler's Activ
 and GatPoly step. The macro then reaches these densities (run fill-2 for 1.0,
 which run fill-1 on the layout before the routed repair matches within 0.06
-points, run fill-eco1 for 1.1 and run fill-compact for 2.0):
+points, run fill-eco1 for 1.1, run fill-compact for 2.0 and run fill-fast for
+3.0):
 
-========== ============ =============== ==================
-layer      1.0 (fill-2) 1.1 (fill-eco1) 2.0 (fill-compact)
-========== ============ =============== ==================
-Activ      31.92%       31.94%          32.87%
-GatPoly    24.08%       24.05%          19.88%
-Metal1     27.25%       27.29%          32.29%
-Metal2     27.04%       27.06%          24.49%
-Metal3     27.22%       27.26%          27.76%
-Metal4     32.19%       32.14%          32.22%
-Metal5     30.50%       30.33%          29.13%
-TopMetal1  30.44%       30.44%          29.83%
-========== ============ =============== ==================
+========= ============ =============== ================== ===============
+layer     1.0 (fill-2) 1.1 (fill-eco1) 2.0 (fill-compact) 3.0 (fill-fast)
+========= ============ =============== ================== ===============
+Activ     31.92%       31.94%          32.87%             32.87%
+GatPoly   24.08%       24.05%          19.88%             19.83%
+Metal1    27.25%       27.29%          32.29%             32.40%
+Metal2    27.04%       27.06%          24.49%             24.64%
+Metal3    27.22%       27.26%          27.76%             27.31%
+Metal4    32.19%       32.14%          32.22%             31.93%
+Metal5    30.50%       30.33%          29.13%             27.97%
+TopMetal1 30.44%       30.44%          29.83%             29.20%
+========= ============ =============== ================== ===============
 
-Neither release meets the kit's global minimum of 35% on Activ and Metal1 to
+No release meets the kit's global minimum of 35% on Activ and Metal1 to
 Metal5. The 25% window minimum fails on Metal1, Metal2 and Metal3 in 3, 8 and
 8 of the 15 windows of 1.0 and in 2, 8 and 8 windows of 1.1, at 18.7% at worst
 in both. On release 2.0 the filler adds far less Metal2 and Metal3, whose
 tracks are busier in the smaller die, so Metal2 reaches only 24.5%. Its 25%
 window minimum passes on Metal1 but fails on Metal2 and Metal3 in 11 and 4 of
-the 12 windows of its die, at 19.3% at worst. Your chip's density check must therefore account for the macro's
+the 12 windows of its die, at 19.3% at worst. Release 3.0 fails the same
+window rules on Metal2 and Metal3 (11 and 4 windows, 19.6% at worst) and one
+Metal5 window along the south edge (24.7%). Your chip's density check must therefore account for the macro's
 area. Treating the fill as grounded, run fill-1 estimates that it adds 2% to
 11% to the capacitance of the longest nets of 1.0. The estimate was not
 repeated for 1.1, and the effect on the macro's slack and clock skew was not
@@ -367,3 +370,84 @@ What a chip must do differently from 1.1:
   free, and the fill and antenna figures of 2.0 are given with those of the
   earlier releases above.
 
+
+Release 3.0, the speed grade
+----------------------------
+
+Release 3.0 is release 2.0 for chips that clock the macro at 64 times the
+2.046 MHz sample rate: the same function, modes, ports, pins, pin order, outline
+and grid, with the core clock at 7.636 ns (130.96 MHz). Its views are in
+``views-fast/`` (abstract and the six timing models, committed) and
+``build/views-fast/`` (``make fast-views``), in the same roles as those of 1.0
+and 2.0. Figures below are from run fast-signoff-2 unless another run is named.
+
+The abstract has the outline, pins and supply straps of 2.0: the die is
+1,758.24 x 1,254.96 um, each pin lies on its edge in its order of release 1.0,
+and the 23 TopMetal1 straps of each rail give 92 feed points on VDD and on VSS
+with the chip's TopMetal2 straps 300 um apart
+(``signoff/fast_power_sources.toml``, the same points as 2.0's).
+
+The port budgets are the same shares of the shorter period, counted from the
+mean clock arrival at the macro's registers as before:
+
+================================ ================ ================ ==================
+interface                        clock            outside share    in shift mode
+================================ ================ ================ ==================
+``smp_data``, ``smp_strobe``,    ``core_clk``     4.964 ns (65%)   16 ns of 40 ns
+``smp_epoch``, ``smp_armed``
+``reg_*``                        ``host_clk``     8.0 ns           16 ns of 40 ns
+``irq_done``, ``irq_status``     ``core_clk``     3.437 ns (45%)   16 ns of 40 ns
+``scan_*`` (chain 7 on           ``core_clk``     3.055 ns (40%)   16 ns of 40 ns
+``host_clk``)
+================================ ================ ================ ==================
+
+The host clock stays at 20 ns and the shift clocks at 40 ns. Setup
+uncertainty on the core clock is 0.230 ns (3%), and hold uncertainty and OCV
+are unchanged. Constraints for the chip's own timing of the macro are
+``build/views-fast/cubeb_trk_MODE.sdc``.
+
+The clock insertion delay at the core registers is 1.672 ns at the slow corner
+and 0.691 ns at the fast one (1.725 ns and 0.703 ns in 2.0), with the port
+registers within 0.117 ns of the mean. The host clock's is 0.429 ns and
+0.178 ns (0.429 ns and 0.181 ns). Balance your tree to these arrivals.
+
+A chip that runs the macro at 64 times the sample rate sees 64 core cycles
+between samples, and the strobe is still accepted in any cycle, back to back or
+further apart. Every cycle count of the interface guide holds: a block of
+8,192 samples is 524,288 core cycles (4.0035 ms), an update of 32 passes takes
+262,711 cycles (2.006 ms, against 2.140 ms at 122.76 MHz), and the register
+port answers within the same host and core cycles, so a register access takes
+a little less time on the core side.
+
+Power on the workload rises with the clock to 22.2 mW (20.5 mW in 2.0), of
+which the clock trees take 7.3 mW. The static drop with that activity and the
+92 feed points is 0.113% on VDD and 0.124% on VSS (0.127% and 0.126% in 2.0),
+estimates as before, since the memories' Liberty views give them little
+internal power.
+
+A reset pin needs a pulse of 0.313 ns (``core_rst_n`` and ``host_rst_n``) at
+the slow corner, and in scan mode the widest pulse needed is 0.389 ns, so the
+interface guide's 0.5 ns and 1 ns hold for 3.0 (run reset-width-fast).
+
+With crosstalk counted by the router, 3.0 keeps +0.212 ns of setup (func mode,
+at the squarers fed by the surface memories), +0.576 ns at the register read
+into ``u_registers.cack_rdata`` (capture mode) and +0.060 ns of hold (run
+crosstalk-fast-1b). The stricter antenna deck finds no marker on its GDS (run
+antenna-fast), and the fill trial is in the fill section above (run
+fill-fast).
+
+The models of 3.0 lie within 0.088 ns of the flat block on its sign-off
+parasitics (run views-fast). Against the models of 2.0, 30 of the 1,400 port
+checks move by more than 2% of the period, all on scan ports and
+``irq_status[3]`` at the slow corner: ``scan_out[0]`` leaves up to 0.51 ns
+earlier, ``scan_in[0]`` needs up to 0.41 ns more setup and 0.33 ns less hold,
+and ``irq_status[3]`` leaves 0.19 ns earlier. No ``smp_`` or ``reg_`` port moves
+by as much.
+
+What a chip must do differently from 2.0:
+
+* Clock the core at up to 130.96 MHz, and budget the ``smp_``, ``irq_`` and
+  ``scan_`` ports with the outside shares above.
+* Time the macro's ports with the 3.0 models, in particular the scan ports.
+* Nothing else changes: outline, pins, supply straps, feed points and the fill
+  and antenna advice are those of 2.0.

@@ -15,7 +15,7 @@ Ports
 ==================== ===== ========= ======= =========================================================
 port                 dir   clock     edge    description
 ==================== ===== ========= ======= =========================================================
-``core_clk``         in    core      west    core clock, 122.76 MHz
+``core_clk``         in    core      west    core clock, 122.76 MHz (130.96 MHz in release 3.0)
 ``core_rst_n``       in    async     west    core reset, active low
 ``smp_data[7:0]``    in    core      west    sample, I in bits 7:4 and Q in bits 3:0, two's complement
 ``smp_strobe``       in    core      west    ``smp_data`` holds a sample in this cycle
@@ -41,11 +41,17 @@ port                 dir   clock     edge    description
 Every input is taken into a register before any logic, and every output
 leaves a register.
 
+Release 3.0, the speed grade, is the same macro with the core clock at
+7.636 ns, for chips that clock it at 64 times the 2.046 MHz sample rate
+(130.944 MHz). Its ports, pins, registers and behaviour are those of
+release 2.0; only the core clock and the port budgets that are shares of its
+period change (see the integration notes).
+
 Sample ingest
 ~~~~~~~~~~~~~
 
 A strobe can come in any cycle, back to back or 60 cycles apart as at the real
-sample rate. ``smp_data`` and ``smp_epoch`` count only with ``smp_strobe``.
+sample rate (64 cycles apart on the speed grade at 130.944 MHz). ``smp_data`` and ``smp_epoch`` count only with ``smp_strobe``.
 Samples reach the half that is filling three cycles after their strobe, and a
 half is complete four cycles after its 8,192nd strobe. The block rules are in
 the specification, section Capture and start.
@@ -134,14 +140,16 @@ release                             ``ID``       read of 0x0015
 1.0                                 0xCB7B0C01   ``reg_err``
 1.1                                 0xCB7B0C01   ``RESULT_SUM``
 2.0, the compact derivative         0xCB7B0C01   ``RESULT_SUM``
+3.0, the speed grade                0xCB7B0C01   ``RESULT_SUM``
 =================================== ============ ==========================
 
-Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, and release 2.0 has
-the function of 1.1 on a smaller die. All three therefore read the same
-``ID``. You tell release 1.0 from the later ones only by a read of 0x0015,
-which release 1.0 refuses because the address is not listed there, and nothing
-on the port tells 1.1 from 2.0. The next release that changes the function will
-carry a new ``ID`` value.
+Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, release 2.0 has
+the function of 1.1 on a smaller die, and release 3.0 has it on that die at a
+faster core clock. All four therefore read the same ``ID``. You tell release
+1.0 from the later ones only by a read of 0x0015, which release 1.0 refuses
+because the address is not listed there, and nothing on the port tells 1.1,
+2.0 and 3.0 apart. The next release that changes the function will carry a new
+``ID`` value.
 
 Results during an update
 ~~~~~~~~~~~~~~~~~~~~~~~~

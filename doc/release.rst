@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade of release 2.0: exactly the function of release
+1.1 (the patched copy, unchanged), in the compact outline with the same pins on
+the same edges in the same order, with the core clock at 7.636 ns
+(130.96 MHz, for chips that clock the macro at 64 times the 2.046 MHz sample
+rate). Every port budget that the requirements give as a share of the core
+period scales with it (``smp_`` 4.964 ns, ``irq_`` 3.437 ns, ``scan_`` 3.055 ns
+outside, setup uncertainty 0.230 ns); the host clock, shift, hold uncertainty,
+OCV, drop, layers, update overhead and die goal stay as locked. The level is
+``cubeb_trk_fast``, configured in ``signoff/cubeb_trk_fast.toml`` with its own
+locked limits, and its constraints are ``constraints/fast/``. The module stays
+``cubeb_trk``; the patched copy is synthesised again for 7.636 ns, and
+equivalence and the RTL check prove that netlist and the layout against the 1.1
+RTL. ``ID`` reads as in 1.1 and 2.0. No RTL changed.
+
+The layout is the compact flow of 2.0 with the new constraints
+(``flow/fast.mk``): same floorplan, pin script, grid and feed points. The
+crosstalk plan of review item G1 (net rules for Metal4/Metal5 and double
+spacing on the nets that the estimate names) was tried and is off in the
+released flow, because its global routes overflowed; the routed repair, which
+counts crosstalk, closed both named paths (runs/fast-trials.rst). Shared
+scripts gained only switches that releases 1.0 to 2.0 leave unset, and ``make
+signoff`` rebuilds their DEFs byte for byte.
+
+Run fast-signoff-2, ``make fast-signoff-run FAST_SIGNOFF_ARGS=--record`` on
+the layout of fast-1 with the kit's extra DRC rules, gave SIGNOFF PASS with the
+die goal met, and the project's own checks, the reset widths and the crosstalk
+floor pass on that layout. The release run, ``make signoff`` with ``--release``
+on all four configurations from a clean checkout of the release commit, is
+recorded in the commit that follows it. The records are
+``runs/crosstalk-estimate.rst``, ``runs/fast-trials.rst``, ``runs/fast.rst``,
+``runs/antenna-fast.rst`` and ``runs/fill-fast.rst``.
+
+============================== =====================================================
+view of release 3.0            where
+============================== =====================================================
+abstract with antenna figures  ``views-fast/cubeb_trk.lef``, committed
+timing models, 3 modes x 2     ``views-fast/cubeb_trk_MODE_CORNER.lib``, committed
+corners
+layout, netlist, parasitics,   ``build/views-fast/`` from ``make fast-views``,
+constraints by mode            not committed
+============================== =====================================================
+
+===================== ===================================================
+figure of release 3.0 value (run fast-signoff-2)
+===================== ===================================================
+core clock            7.636 ns (130.96 MHz)
+worst setup slack     +0.264 ns (func, capture), +2.983 ns (shift)
+worst hold slack      +0.063 ns, fast corner
+with crosstalk        +0.212 ns setup, +0.060 ns hold (crosstalk-fast-1b)
+die                   1,758.24 x 1,254.96 um, 2,206,521 um2
+utilisation           74.1%
+cells                 28,877 synthesized, 36,409 placed
+power                 22.2 mW, estimate
+static drop           0.113% on VDD, 0.124% on VSS, estimate
+update overhead       567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants     99.5% lines, 98.0% branches; 28/30, 19/20
+===================== ===================================================
+
+The open items of 2.0 stand for 3.0, with these changes: the fill and the
+stricter antenna deck ran on its GDS (runs fill-fast and antenna-fast), and its
+timing models differ from those of 2.0 on 30 of 1,400 port checks by more than
+2% of the period, all on scan ports and ``irq_status[3]``, so a chip that moves
+from 2.0 to 3.0 times its paths to the macro again (integration notes, Release
+3.0).
+
 Release 2.0
 -----------
 

@@ -7,11 +7,15 @@ satellite's 4,092-chip pilot code over 48 delay hypotheses at 1/8 chip, up to
 32-point pipelined FFT. It then refines code phase, Doppler and rate by
 parabolic interpolation around the power peak. The block is one flat hard
 macro, `cubeb_trk`, on IHP SG13G2 at 122.76 MHz, with about 29,000 cells and
-eight SRAMs.
+eight SRAMs, and its speed grade (release 3.0) runs the same macro at
+130.96 MHz.
 
-<img src="runs/compact.png" width="480" alt="Routed layout of cubeb_trk_compact, release 2.0">
+<img src="runs/fast.png" width="480" alt="Routed layout of cubeb_trk_fast, release 3.0">
 
-The routed layout of release 2.0, the compact derivative (run compact-2, `make
+The routed layout of release 3.0, the speed grade (run fast-1, `make
+fast-pictures`; its global-route congestion map is
+[runs/fast-congestion.png](runs/fast-congestion.png)). The compact derivative
+of release 2.0 is [runs/compact.png](runs/compact.png) (run compact-2, `make
 compact-pictures`). The layout of release 1.0 is
 [runs/routed.png](runs/routed.png) (run signoff-4, `make routed-picture`), and
 the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
@@ -21,90 +25,113 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
+| 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run fast-signoff-2, SIGNOFF PASS on its layout; the release run with `--release` on all four configurations is run on the release commit and recorded after it |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
 | 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
 | 1.0 | the tracker | `make synth` to `make finish` | run release-1, commit 0200168, SIGNOFF PASS |
 
 `make signoff` from a clean checkout rebuilds the 1.0 layout (the same DEF as
 release-1), applies ECO 1 to it (the same DEF as eco1-5), lays out the compact
-derivative from the patched copy of 1.1 (the same DEF as compact-2), writes the
-views of all three, and runs the sign-off command on the three configurations
-(`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml` and
-`signoff/cubeb_trk_compact.toml`) and the project's own checks on the three
-layouts: the floorplan and chain checks, the four-state reset run, the scan
-shift through all eight chains, the throughput figure, and on 2.0 the crosstalk
-timing with a floor of zero. The release notes are in
+derivative from the patched copy of 1.1 (the same DEF as compact-2) and the
+speed grade from the same copy synthesised for 7.636 ns (the same DEF as
+fast-1), writes the views of all four, and runs the sign-off command on the
+four configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
+`signoff/cubeb_trk_compact.toml` and `signoff/cubeb_trk_fast.toml`) and the
+project's own checks on the four layouts: the floorplan and chain checks, the
+four-state reset run, the scan shift through all eight chains, the throughput
+figure, on 2.0 and 3.0 the crosstalk timing with a floor of zero, and on 3.0
+the reset widths at its period. The release notes are in
 [doc/release.rst](doc/release.rst), the ECO's record is
-[runs/eco1.rst](runs/eco1.rst), and the derivative's are
+[runs/eco1.rst](runs/eco1.rst), the derivative's are
 [runs/compact-floorplan.rst](runs/compact-floorplan.rst) and
-[runs/compact.rst](runs/compact.rst).
+[runs/compact.rst](runs/compact.rst), and the speed grade's are
+[runs/crosstalk-estimate.rst](runs/crosstalk-estimate.rst),
+[runs/fast-trials.rst](runs/fast-trials.rst) and [runs/fast.rst](runs/fast.rst).
 
 ## Targets and results
+
+Release 3.0, the speed grade, is signed off on its layout by run
+fast-signoff-2 (SIGNOFF PASS with the kit's extra DRC rules, figures below).
+Its release run, `make signoff SIGNOFF_ARGS=--release
+ECO1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release
+FAST_SIGNOFF_ARGS=--release` from a clean checkout of the release commit, is
+recorded in the commit that follows it, with its result and run time.
 
 Release 2.0 is commit 3d8755e. `make signoff SIGNOFF_ARGS=--release
 ECO1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release` from a clean
 checkout of that commit (run release-4, runs/release-20.rst) rebuilt the 1.0
 and ECO layouts byte for byte, laid out the derivative, and gave **SIGNOFF
 PASS** from the sign-off command on all three configurations with nothing
-open, and the project's own checks on the three layouts pass. Later commits
-change only documents (this README, the release note, the plan, the
-integration notes), records, and the text of the project's own `fill_density`
-row in `signoff/pending`, which the sign-off command does not judge; the
-lock and design checks pass on the latest commit for all three
-configurations. Release 1.1 stays commit 857f73e (run
-release-3) and release 1.0 commit 0200168 (run release-1), and `make signoff`
-still rebuilds both layouts. The release runs leave out the kit's extra DRC
-rules, as the sign-off command does for a release of over 10,000 cells; runs
-signoff-4, eco1-signoff-1 and compact-signoff-2 ran them on the same layouts and
-passed.
+open, and the project's own checks on the three layouts pass. Release 1.1
+stays commit 857f73e (run release-3) and release 1.0 commit 0200168 (run
+release-1). The release runs leave out the kit's extra DRC rules, as the
+sign-off command does for a release of over 10,000 cells; runs signoff-4,
+eco1-signoff-1, compact-signoff-2 and fast-signoff-2 ran them on the same
+layouts and passed.
 
-The figures below are those of run compact-signoff-2 (`make
-compact-signoff-run COMPACT_SIGNOFF_ARGS=--record` at commit 47bdce2 on the
-layout of compact-2, every check with the kit's extra DRC rules, SIGNOFF PASS)
-for release 2.0, of run eco1-signoff-1 for release 1.1, whose DEF and figures
-release-3 reproduced at commit 857f73e, and of run signoff-4 (commit 64d2155,
-reproduced by release-1) for release 1.0. `signoff/pending` holds one row,
-under the project's own key `fill_density` (below), which the sign-off command
-does not judge; `tb/pending` does not exist. The RTL of 1.0 is frozen at commit
-d95dad3 (runs/freeze.rst), and the outline sized from it is a goal of the
-locked limits; the derivative's die goal is in its own locked limits.
+The figures below are those of run fast-signoff-2 (`make fast-signoff-run
+FAST_SIGNOFF_ARGS=--record` at commit 3a01906 on the layout of fast-1, every
+check with the kit's extra DRC rules, SIGNOFF PASS) for release 3.0, of run
+compact-signoff-2 (commit 47bdce2, layout of compact-2) for release 2.0, of run
+eco1-signoff-1 for release 1.1, whose DEF and figures release-3 reproduced at
+commit 857f73e, and of run signoff-4 (commit 64d2155, reproduced by release-1)
+for release 1.0. `signoff/pending` holds one row, under the project's own key
+`fill_density` (below), which the sign-off command does not judge;
+`tb/pending` does not exist. The RTL of 1.0 is frozen at commit d95dad3
+(runs/freeze.rst), and the outline sized from it is a goal of the locked
+limits; the derivative's and the speed grade's die goal is in their own locked
+limits.
 
-| target (requirements) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
-|---|---|---|---|
-| core clock 122.76 MHz (8.146 ns), setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
-| hold at slow and fast, every mode, 50 ps uncertainty | +0.078 ns (fast corner) | +0.076 ns | +0.076 ns |
-| setup uncertainty 3% of each period | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
-| port budgets: `smp_` 5.3 ns, `reg_` 8 ns, `irq_` 3.7 ns outside | met; port registers within 0.122 ns of the mean clock arrival | met; 0.109 ns | met; 0.106 ns |
-| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0) | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
-| static IR drop 3% per rail | 0.127% on VDD, 0.126% on VSS at 20.5 mW, 92 feed points a rail (estimates) | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
-| sustained workload: P passes within P x 8,192 + 1,500 cycles | 262,711 cycles for 32 passes, 567 over P x 8,192 | the same | the same |
-| random stalls leave every result bit-exact | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | bit-exact |
-| results bit-exact against the model | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | every case file |
-| about 32,000 cells | 28,900 synthesized (the patched copy), 35,586 placed | 28,900, 35,676 | 28,642, 35,372 |
-| testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | the same | the same (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | the same | the same (bench-3) |
-| hand-off views at both corners, every mode | `views-compact/`, equal to the rebuilt ones, within 0.103 ns of the flat block (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
-| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
+| target (requirements) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
+|---|---|---|---|---|
+| core clock 122.76 MHz (8.146 ns); 3.0: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| hold at slow and fast, every mode, 50 ps uncertainty | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
+| setup uncertainty 3% of each period | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
+| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
+| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0) | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
+| static IR drop 3% per rail | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
+| sustained workload: P passes within P x 8,192 + 1,500 cycles | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
+| random stalls leave every result bit-exact | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
+| results bit-exact against the model | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
+| about 32,000 cells | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
+| testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
+| hand-off views at both corners, every mode | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
+| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
 
 Beyond the sign-off command:
 
 * Crosstalk is not in the sign-off's timing. The flow repairs the routed
   design with crosstalk counted, the ECO times and repairs its own cells with
-  crosstalk too, and on 2.0 `make signoff` fails on any slack below zero with
-  crosstalk. With crosstalk, 2.0 keeps +0.192 ns of setup (capture mode) and
-  +0.074 ns of hold, and the squarers fed by the surface memories +0.265 ns,
-  where 1.1 keeps +0.220 ns, +0.074 ns and +0.251 ns (runs crosstalk-compact-2,
-  crosstalk-5). The reads of every 512x64 memory are listed in
-  runs/compact.rst.
+  crosstalk too, and on 2.0 and 3.0 `make signoff` fails on any slack below
+  zero with crosstalk. With crosstalk, 3.0 keeps +0.212 ns of setup (func mode,
+  the squarers), +0.576 ns at the register read into `cack_rdata` and
+  +0.060 ns of hold (run crosstalk-fast-1b); 2.0 keeps +0.192 ns (capture mode,
+  `cack_rdata`), +0.265 ns at the squarers and +0.074 ns of hold, and 1.1
+  +0.220 ns, +0.251 ns and +0.074 ns (runs crosstalk-compact-2, crosstalk-5).
+  The reads of every 512x64 memory are listed in runs/compact.rst and
+  runs/fast.rst.
+* The speed grade's crosstalk plan (review row G1) estimated, net by net from
+  2.0's report, that Metal4/Metal5 and double spacing would lift both paths
+  that the shorter period threatens to +0.32 ns at worst
+  (runs/crosstalk-estimate.rst). The net rules overflowed global routing in
+  four trials and left the routed repair at -0.523 ns in a fifth, and the
+  layout without them met (runs/fast-trials.rst), so 3.0 is routed without
+  them and its RTL is unchanged.
+* Both twiddle stages fit review row G2's limit of 6.2 ns of logic at
+  7.636 ns: at most 4.39 ns after synthesis and 5.39 ns after placement
+  (`make twiddle-timing`, runs/fast-trials.rst).
 * The compact floorplan took 16 trials at placement and global route before
   its global route after the tree had no overflow; the partial blockages of
   the plan made it far worse with this placer and were dropped
   (runs/compact-floorplan.rst, design review row C1).
 * The kit's antenna deck in its stricter form finds no marker on the GDS of
-  1.0 (antenna-2), 1.1 (antenna-eco1) or 2.0 (antenna-compact).
+  1.0 (antenna-2), 1.1 (antenna-eco1), 2.0 (antenna-compact) or 3.0
+  (antenna-fast).
 * The reset pins of every release accept the interface guide's shortest
-  resets (runs reset-pulse, reset-width-eco1, reset-width-compact-2). The first
+  resets (runs reset-pulse, reset-width-eco1, reset-width-compact-2,
+  reset-width-fast, the last at the 7.636 ns period). The first
   compact layout needed 1.060 ns in scan mode and was replaced by one with 4x
   buffers in its reset trees (0.646 ns).
 * The equivalence step of CI is bounded: a bad netlist fails in 232 s, a good
@@ -118,8 +145,8 @@ Open, and left to the chip or not checked:
 
 * Density: after the kit's filler on a copy of the GDS, Activ and Metal1 to
   Metal5 stay under the kit's 35% global minimum, and Metal1 to Metal3 have
-  windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1) and 2.0
-  (fill-compact). The macro is delivered without fill; the integration notes
+  windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1), 2.0
+  (fill-compact) and 3.0 (fill-fast). The macro is delivered without fill; the integration notes
   give each release's figures and say where the chip's fill may enter.
 * The sign-off command does not check the inside of the memories. Power and IR
   drop rest on the memories' Liberty views, which give them little internal
@@ -136,6 +163,12 @@ Open, and left to the chip or not checked:
   73 of 1,400 port checks (sample inputs' hold up to 0.45 ns longer,
   `scan_out[2]` 0.66 ns later); a chip moving from 1.1 must time its paths to
   the macro again (runs/compact.rst).
+* The models of 3.0 differ from those of 2.0 by more than 2% of the period on
+  30 of 1,400 port checks, all on scan ports and `irq_status[3]`
+  (`scan_out[0]` up to 0.51 ns earlier); a chip moving from 2.0 must time its
+  paths to the macro again (runs/fast.rst).
+* The four-state reset run of 3.0 uses its bench's 8.146 ns core clock; it is
+  a zero-delay simulation, in which the period changes no outcome.
 * Noise glitches, crosstalk on the clock trees, coupling to the chip's wires
   above the macro and the timing effect of fill were not analysed.
 
@@ -143,11 +176,11 @@ Open, and left to the chip or not checked:
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, timing budget |
+| [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, the speed grade of 3.0, timing budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, colliding requests and resets |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, and the compact macro of 2.0 |
-| [doc/release.rst](doc/release.rst) | releases 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
-| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1 and of the compact derivative: failing cases, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0 and the speed grade of 3.0 |
+| [doc/release.rst](doc/release.rst) | releases 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
+| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative and of the speed grade: failing cases, fixes and the tests that cover them |
 | [tb/README.rst](tb/README.rst) | the testbench runs of 1.0 and what each checks; the patched copy's README adds those of 1.1 |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools that run each step, and their versions |
@@ -171,7 +204,10 @@ checks, equivalence of that netlist with the RTL, the sign-off command's early
 check on the placed design, and the four-state reset run, and then the compact
 flow of 2.0 through global placement in a variant of its own, with the compact
 floorplan check (pin order against the released order), equivalence of its
-netlist with the 1.1 RTL and the early check of the compact configuration.
+netlist with the 1.1 RTL and the early check of the compact configuration, and
+the same for the speed grade: its synthesis for 7.636 ns, its flow through
+global placement in a variant of its own with the floorplan check, equivalence
+with the 1.1 RTL and the early check of the fast configuration.
 From a clean clone with an empty home folder it took 12 min 49 s at commit
 b35c4fd on cores 0 to 7 of an otherwise idle machine (17 min 52 s at commit
 ed025e2, pinned to four cores while sign-off runs used the others).
@@ -192,3 +228,5 @@ Other targets:
 | `make eco1-bench`, `eco1-unit` | the sign-off testbench checks and the model's tests on the patched copy |
 | `make compact-synth`, `compact`, `compact-views`, `compact-checks`, `compact-signoff-run`, `compact-crosstalk`, `compact-pictures` | release 2.0: synthesis of the patched copy, the compact layout (`COMPACT_STAGES` restarts from a stage), its views in `build/views-compact/`, the project's checks, its sign-off (`COMPACT_SIGNOFF_ARGS` passes on), its crosstalk timing with a floor of zero, and its pictures |
 | `make compact-ci`, `compact-power-sources` | the CI part of the compact flow; the feed points of its drop check from the routed DEF |
+| `make fast-synth`, `fast`, `fast-views`, `fast-views-check`, `fast-checks`, `fast-signoff-run`, `fast-crosstalk`, `fast-pictures` | release 3.0: synthesis of the patched copy for 7.636 ns, the speed grade's layout (`FAST_STAGES` restarts from a stage), its views in `build/views-fast/` and their check, the project's checks with the reset widths, its sign-off (`FAST_SIGNOFF_ARGS` passes on), its crosstalk timing with a floor of zero, and its pictures |
+| `make fast-ci`, `fast-power-sources`, `fast-trial-crosstalk`, `twiddle-timing` | the CI part of the speed grade's flow; its feed points; a trial layout extracted and timed with crosstalk (`FAST_VARIANT`, and `FAST_CROSSTALK_PLAN=1` for the crosstalk plan's net rules); the twiddle stages against their limit |
