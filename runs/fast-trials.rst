@@ -15,7 +15,7 @@ DEF byte for byte (run fast-r, md5 9d5caf7b).
 Synthesis
 ---------
 
-``make fast-synth`` (gatesyn, slow corner, ideal clocks and wires by fan-out)
+``make fast-synth`` (the synthesis step, slow corner, ideal clocks and wires by fan-out)
 against the netlist of release 2.0, which was synthesised for 8.146 ns:
 
 ============================ ================== ==================
