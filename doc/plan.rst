@@ -633,10 +633,10 @@ die                                 at most             the same goal
 
 The constraints are ``constraints/fast/``, arranged as release 1.0's (clocks,
 ports, crossings, and one file for each mode and for the layout). The
-crossings keep one core period as their bound, now 7.636 ns; each still holds
-for the reason written beside it, since the synchronised strobe follows the
-held data by at least two core cycles. The constraints of releases 1.0 to 2.0
-are unchanged.
+crossings keep one core period as their bound, now 7.636 ns, each with the
+reason written beside it, and as in release 1.0 no false or multicycle path
+lies inside one clock. The sign-off's crossings, exceptions and constrained
+checks pass at the new period (run fast-signoff-2). The constraints of releases 1.0 to 2.0 are unchanged.
 
 Budgets inside the block at the slow corner:
 

@@ -30,9 +30,13 @@ signoff`` rebuilds their DEFs byte for byte.
 Run fast-signoff-2, ``make fast-signoff-run FAST_SIGNOFF_ARGS=--record`` on
 the layout of fast-1 with the kit's extra DRC rules, gave SIGNOFF PASS with the
 die goal met, and the project's own checks, the reset widths and the crosstalk
-floor pass on that layout. The release run, ``make signoff`` with ``--release``
-on all four configurations from a clean checkout of the release commit, is
-recorded in the commit that follows it. The records are
+floor pass on that layout. Release 3.0 is commit 7db8adb. The release run release-5,
+``make signoff SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
+COMPACT_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release`` from a clean
+checkout of that commit, rebuilt 1.0, 1.1 and 2.0 byte for byte, laid out the
+speed grade with the DEF of fast-1, and gave SIGNOFF PASS with nothing open on
+all four configurations, with the project's own checks, the reset widths and
+the crosstalk floor passing (``runs/release-30.rst``). The records are
 ``runs/crosstalk-estimate.rst``, ``runs/fast-trials.rst``, ``runs/fast.rst``,
 ``runs/antenna-fast.rst`` and ``runs/fill-fast.rst``.
 

@@ -147,3 +147,4 @@ Records:
 * ``fast.rst``: the sign-off of the speed grade, its crosstalk beside 2.0's with every 512x64 read, the squarers and ``cack_rdata`` named, its checks, reset widths and views, and the table against release 2.0 (runs fast-signoff-1, fast-signoff-2, crosstalk-fast-1, crosstalk-fast-1b, crosstalk-compact-2b, reset-width-fast, views-fast, views-compact-2b).
 * ``antenna-fast.rst``: the stricter antenna deck on the final GDS of release 3.0 (run antenna-fast).
 * ``fill-fast.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.0 (run fill-fast).
+* ``release-30.rst``: release 3.0, ``make signoff`` with ``--release`` on the four configurations from a clean checkout (run release-5).

@@ -25,7 +25,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
-| 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run fast-signoff-2, SIGNOFF PASS on its layout; the release run with `--release` on all four configurations is run on the release commit and recorded after it |
+| 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
 | 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
 | 1.0 | the tracker | `make synth` to `make finish` | run release-1, commit 0200168, SIGNOFF PASS |
@@ -50,12 +50,15 @@ the reset widths at its period. The release notes are in
 
 ## Targets and results
 
-Release 3.0, the speed grade, is signed off on its layout by run
-fast-signoff-2 (SIGNOFF PASS with the kit's extra DRC rules, figures below).
-Its release run, `make signoff SIGNOFF_ARGS=--release
-ECO1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release
-FAST_SIGNOFF_ARGS=--release` from a clean checkout of the release commit, is
-recorded in the commit that follows it, with its result and run time.
+Release 3.0, the speed grade, is commit 7db8adb. `make signoff
+SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
+COMPACT_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release` from a clean
+checkout of that commit (run release-5, runs/release-30.rst, 104 minutes,
+exit 0) rebuilt the layouts of 1.0, the ECO and 2.0 byte for byte, laid out the
+speed grade with the DEF of fast-1, and gave **SIGNOFF PASS** from the sign-off
+command on all four configurations with nothing open; the project's own checks
+pass on the four layouts, and the crosstalk floor on 2.0 and 3.0. Later commits
+change only documents (this README, the release note, the plan) and records.
 
 Release 2.0 is commit 3d8755e. `make signoff SIGNOFF_ARGS=--release
 ECO1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release` from a clean
@@ -208,9 +211,9 @@ netlist with the 1.1 RTL and the early check of the compact configuration, and
 the same for the speed grade: its synthesis for 7.636 ns, its flow through
 global placement in a variant of its own with the floorplan check, equivalence
 with the 1.1 RTL and the early check of the fast configuration.
-From a clean clone with an empty home folder it took 12 min 49 s at commit
-b35c4fd on cores 0 to 7 of an otherwise idle machine (17 min 52 s at commit
-ed025e2, pinned to four cores while sign-off runs used the others).
+From a clean clone with an empty home folder it took 17 min 1 s at commit
+7db8adb on cores 0 to 7 of an otherwise idle machine, exit 0 (12 min 49 s at
+commit b35c4fd, before the speed grade's part was added).
 
 Other targets:
 
