@@ -212,7 +212,8 @@ the same for the speed grade: its synthesis for 7.636 ns, its flow through
 global placement in a variant of its own with the floorplan check, equivalence
 with the 1.1 RTL and the early check of the fast configuration.
 From a clean clone with an empty home folder it took 17 min 1 s at commit
-7db8adb on cores 0 to 7 of an otherwise idle machine, exit 0 (12 min 49 s at
+7db8adb and 20 min 2 s at commit 73c36eb, which changes documents only, on
+cores 0 to 7 of an otherwise idle machine, exit 0 both times (12 min 49 s at
 commit b35c4fd, before the speed grade's part was added).
 
 Other targets:
