@@ -149,8 +149,11 @@ Open, and left to the chip or not checked:
 * Density: after the kit's filler on a copy of the GDS, Activ and Metal1 to
   Metal5 stay under the kit's 35% global minimum, and Metal1 to Metal3 have
   windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1), 2.0
-  (fill-compact) and 3.0 (fill-fast). The macro is delivered without fill; the integration notes
-  give each release's figures and say where the chip's fill may enter.
+  (fill-compact) and 3.0 (fill-fast); 3.0 also has one Metal5 window at 24.7%
+  (nine failing rules, worst window 19.6% on Metal2). The macro is delivered
+  without fill; the `fill_density` row of `signoff/pending` and the
+  integration notes give each release's figures and say where the chip's fill
+  may enter.
 * The sign-off command does not check the inside of the memories. Power and IR
   drop rest on the memories' Liberty views, which give them little internal
   power, so those two figures are estimates.
