@@ -45,7 +45,8 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   floorplan-check chain-check equivalence early ci unit bench antenna-strict fill-check \
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
   compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk \
-  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check
+  fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check \
+  fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp
 
 all: place timing
 
@@ -605,6 +606,63 @@ fast-ci-steps:
 	$(FAST) equivalence EQUIV_DIR=build/flow/equivalence-fast
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_fast.toml \
 	  EARLY_DEF=$(FAST_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast
+
+# Low-power speed grade, release 3.1: the speed grade with clock gates in
+# front of the registers that hold their value and read registers that load
+# only after a read. The patches in eco/lp/ apply to a copy of the patched
+# copy of release 1.1; the first of them adds the clock gates alone and is
+# also built by itself, as the gated copy, to be proved against the 1.1 RTL.
+LP_DIR := build/fast_lp
+LP_SOURCE := $(LP_DIR)/source
+LP_GATED := $(LP_DIR)/gated
+LP_VARIANT ?= fast_lp
+LP_SDC := constraints/fast_lp/flow.sdc
+LP_GATE_PATCHES := eco/lp/05-clock-gates-rtl.patch
+LP_PATCHES = $(sort $(wildcard eco/lp/*.patch))
+LP_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(LP_VARIANT)
+LP_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(LP_VARIANT)
+LP_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(LP_VARIANT)
+LP_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LP = $(MAKE) --no-print-directory FLOW_VARIANT=$(LP_VARIANT) FLOW_CONFIG=flow/fast_lp.mk SDC_DIR=$(FAST_SDC_DIR) \
+  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(LP_DIR)/design.json)"
+fast-lp-source: eco1-source
+	rm -rf $(LP_SOURCE) $(LP_GATED)
+	mkdir -p $(LP_DIR)
+	cp -r $(ECO1_SOURCE) $(LP_SOURCE)
+	cp -r $(ECO1_SOURCE) $(LP_GATED)
+	@for patch in $(LP_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(LP_SOURCE) < $$patch || exit 1; \
+	done
+	@for patch in $(LP_GATE_PATCHES); do \
+	  echo "Applying $$patch to the gated copy"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(LP_GATED) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(LP_SOURCE) --flow-config flow/fast_lp.mk --flow-sdc $(LP_SDC) \
+	  --core-period 7.636 > $(LP_DIR)/design.json
+	python3 scripts/eco_design.py $(LP_GATED) --flow-config flow/fast_lp.mk --flow-sdc $(LP_SDC) \
+	  --core-period 7.636 > $(LP_DIR)/gated.json
+
+fast-lp-synth: fast-lp-source
+	$(LP) synth
+
+# Synthesise the gated copy and prove its netlist against the unchanged RTL of
+# release 1.1, where the clock gates are the only change, so that a gate that
+# lets a register load where 1.1 does not is found although it stands on both
+# sides of the sign-off's own checks
+LP_GATED_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/fast_lp_gated
+fast-lp-gated-proof: fast-lp-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=fast_lp_gated FLOW_CONFIG=flow/fast_lp.mk SDC_DIR=$(FAST_SDC_DIR) \
+	  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(LP_DIR)/gated.json)" synth
+	$(MAKE) --no-print-directory FLOW_VARIANT=fast_lp_gated equivalence EQUIV_ODB=$(LP_GATED_RESULTS)/1_synth.odb \
+	  EQUIV_STAGES=$(LP_GATED_RESULTS)/1_2_stages EQUIV_DIR=build/flow/equivalence-fast-lp-gated \
+	  DESIGN_FILES="$(call LP_FILES,$(ECO1_DIR)/design.json)"
+
+# Lay out the low-power speed grade from its netlist to the GDS, each stage
+# saving its database; LP_STAGES restarts from a later stage
+LP_STAGES ?= floorplan place cts grt route route-repair finish
+fast-lp:
+	$(LP) $(LP_STAGES)
 
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci fast-ci
 
