@@ -50,3 +50,33 @@ equivalence:
 	  *) echo "equivalence: FAIL, the checker ended with status $$status ($$took s)";; \
 	esac; \
 	exit $$status
+
+# Equivalence of two synthesised netlists of the same ports, such as a gated
+# netlist against one that the sign-off has proved equal to the RTL
+NETLIST_GOLDEN ?=
+NETLIST_CANDIDATE ?=
+netlist-equivalence:
+	@echo "Checking $(NETLIST_CANDIDATE) against $(NETLIST_GOLDEN)"
+	@set -e; \
+	for file in $(NETLIST_GOLDEN) $(NETLIST_CANDIDATE); do \
+	  [ -f "$$file" ] || { echo "netlist equivalence: FAIL, no netlist $$file"; exit 5; }; \
+	done; \
+	work=$$(realpath -m $(EQUIV_DIR)); rm -rf $$work; mkdir -p $$work/in; \
+	cp $(NETLIST_GOLDEN) $$work/in/golden.v; cp $(NETLIST_CANDIDATE) $$work/in/net.v; \
+	libs=$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//'); \
+	sed -e "s|@LIBERTY@|$$libs|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  tools/eqcheck_netlists.yaml > $$work/job.yaml; \
+	echo "Proving, $(EQUIV_THREADS) threads, given up after $(EQUIV_BUDGET) s, stopped at $(EQUIV_TIMEOUT) s"; \
+	cd $$work; start=$$SECONDS; set +e; \
+	timeout --kill-after=10 $(EQUIV_TIMEOUT) $(PINNED) $(EQUIV_CMD) job.yaml 2>&1 | tee run.log; \
+	status=$${PIPESTATUS[0]}; set -e; \
+	took=$$((SECONDS - start)); \
+	grep -m1 'Verdict:' eqcheck.log 2>/dev/null || echo "No verdict in $$work/eqcheck.log"; \
+	case $$status in \
+	  0) echo "netlist equivalence: PASS, proved in $$took s";; \
+	  1) echo "netlist equivalence: FAIL, the netlists differ ($$took s)";; \
+	  2) echo "netlist equivalence: FAIL, no answer after $$took s of $(EQUIV_BUDGET) s, and an undecided proof fails";; \
+	  *) echo "netlist equivalence: FAIL, the checker ended with status $$status ($$took s)";; \
+	esac; \
+	exit $$status
+.PHONY: netlist-equivalence
