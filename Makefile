@@ -46,7 +46,9 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   eco1-source eco1-bench eco1-synth eco1 eco1-finish route-repair eco1-views eco1-checks eco1-signoff-run eco1-unit eco1-picture \
   compact-source compact-synth compact compact-power-sources compact-views compact-checks compact-signoff-run compact-ci compact-ci-steps compact-pictures compact-crosstalk \
   fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check \
-  fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp
+  fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp power-split power-estimate \
+  fast-lp-power-sources fast-lp-views fast-lp-views-check fast-lp-checks fast-lp-signoff-run fast-lp-pictures \
+  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps
 
 all: place timing
 
@@ -82,8 +84,13 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 # Build the clock trees and repair timing after them
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(FLOW_CONFIG) | tail -1)
+CTS_CLUSTER_SIZE ?= $(call flow_setting,CTS_CLUSTER_SIZE)
+CTS_CLUSTER_DIAMETER ?= $(call flow_setting,CTS_CLUSTER_DIAMETER)
+CTS_MAX_WIRE_LENGTH ?= $(call flow_setting,CTS_MAX_WIRE_LENGTH)
 cts:
 	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
+	  CTS_CLUSTER_SIZE="$(CTS_CLUSTER_SIZE)" CTS_CLUSTER_DIAMETER="$(CTS_CLUSTER_DIAMETER)" \
+	  CTS_MAX_WIRE_LENGTH="$(CTS_MAX_WIRE_LENGTH)" \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) RESET_TREE_BUFFER="$(call flow_setting,RESET_TREE_BUFFER)" \
 	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
@@ -634,7 +641,7 @@ fast-lp-source: eco1-source
 	  echo "Applying $$patch"; \
 	  patch -p1 -F0 --no-backup-if-mismatch -d $(LP_SOURCE) < $$patch || exit 1; \
 	done
-	@for patch in $(LP_GATE_PATCHES); do \
+	@for patch in $(LP_GATED_PATCHES); do \
 	  echo "Applying $$patch to the gated copy"; \
 	  patch -p1 -F0 --no-backup-if-mismatch -d $(LP_GATED) < $$patch || exit 1; \
 	done
@@ -649,20 +656,125 @@ fast-lp-synth: fast-lp-source
 # Synthesise the gated copy and prove its netlist against the unchanged RTL of
 # release 1.1, where the clock gates are the only change, so that a gate that
 # lets a register load where 1.1 does not is found although it stands on both
-# sides of the sign-off's own checks
+# sides of the sign-off's own checks. The proof runs against the speed grade's
+# synthesised netlist, which the sign-off of release 3.0 proves equal to the
+# 1.1 RTL and make signoff rebuilds, so that the arithmetic is compared cell
+# for cell; against the 1.1 RTL itself the checker found no answer within its
+# budget on the multipliers of the wipe-off, whose hints came from the gated
+# copy.
 LP_GATED_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/fast_lp_gated
+LP_GATED_PATCHES ?= $(LP_GATE_PATCHES)
 fast-lp-gated-proof: fast-lp-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=fast_lp_gated FLOW_CONFIG=flow/fast_lp.mk SDC_DIR=$(FAST_SDC_DIR) \
 	  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(LP_DIR)/gated.json)" synth
-	$(MAKE) --no-print-directory FLOW_VARIANT=fast_lp_gated equivalence EQUIV_ODB=$(LP_GATED_RESULTS)/1_synth.odb \
-	  EQUIV_STAGES=$(LP_GATED_RESULTS)/1_2_stages EQUIV_DIR=build/flow/equivalence-fast-lp-gated \
-	  DESIGN_FILES="$(call LP_FILES,$(ECO1_DIR)/design.json)"
+	$(MAKE) --no-print-directory netlist-equivalence NETLIST_GOLDEN=$(FAST_RESULTS)/1_2_yosys.v \
+	  NETLIST_CANDIDATE=$(LP_GATED_RESULTS)/1_2_yosys.v EQUIV_DIR=build/flow/equivalence-fast-lp-gated
 
 # Lay out the low-power speed grade from its netlist to the GDS, each stage
 # saving its database; LP_STAGES restarts from a later stage
 LP_STAGES ?= floorplan place cts grt route route-repair finish
 fast-lp:
 	$(LP) $(LP_STAGES)
+
+# Write the feed points of the low-power speed grade's static drop check from
+# its routed DEF, under the chip straps' assumption of release 1.0
+fast-lp-power-sources:
+	python3 scripts/power_sources.py $(LP_RESULTS)/6_final.def signoff/fast_lp_power_sources.toml
+
+# Write the low-power speed grade's hand-off views into a folder of their own
+LP_VIEW_DIR := $(PROJECT)/build/views-fast-lp
+fast-lp-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(LP_VARIANT) SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(LP_VIEW_DIR)
+
+# Check its views as a chip would read them, and compare their port timing
+# with the flat block on its sign-off parasitics
+LP_SIGNOFF_OUT := build/signoff/fast-lp
+fast-lp-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_VARIANT=$(LP_VARIANT) SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(LP_VIEW_DIR) \
+	  VIEWS_CHECK_DIR=$(PROJECT)/build/views-check-fast-lp SIGNOFF_PARASITICS=$(PROJECT)/$(LP_SIGNOFF_OUT)/parasitics \
+	  VIEWS_COMPARE_ARGS="--core-period 7.636"
+
+# Run the project's own checks on its layout: the floorplan with pin sides
+# and order against the released DEF of release 1.0, chains at their stated
+# lengths (the seven core chains share the eight load flags of the read
+# registers, 742 flops each), the four-state reset run, the scan shift and the
+# reset pin widths on its sign-off parasitics
+LP_CHAIN_LENGTHS ?= 742 742 742 742 742 742 742 144
+LP_PIN_REFERENCE ?= $(COMPACT_PIN_REFERENCE)
+fast-lp-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/fast_lp.mk CHECK_DEF=$(LP_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(LP_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(LP_VARIANT) CHECK_ODB=$(LP_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(LP_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(LP_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-fast-lp FOURSTATE_RTL=$(PROJECT)/$(LP_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(LP_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-fast-lp || status=1; \
+	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(LP_RESULTS)/6_final.v \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(LP_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-fast-lp \
+	  RESET_WIDTH_ARGS="--core-period 7.636" || status=1; \
+	exit $$status
+
+# Run its sign-off; pass --record or --release in LP_SIGNOFF_ARGS
+LP_SIGNOFF_ARGS ?=
+fast-lp-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_fast_lp.toml -j $(THREADS) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
+
+# Draw its routed layout and the congestion map of its global route
+fast-lp-pictures: $(LP_RESULTS)/6_final.def $(LP_RESULTS)/5_1_grt.def
+	PICTURE_DEF=$(LP_RESULTS)/6_final.def PICTURE_FILE=runs/fast-lp.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(LP_LOGS)/routed_picture.log 2>&1
+	PICTURE_DEF=$(LP_RESULTS)/5_1_grt.def PICTURE_FILE=runs/fast-lp-congestion.png MIN_ROUTING_LAYER=Metal1 \
+	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(LP_LOGS)/congestion_picture.log 2>&1
+
+# Time it with and without the router's crosstalk, on its sign-off
+# parasitics and the speed grade's constraints
+fast-lp-crosstalk:
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(LP_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-fast-lp XTALK_SPEF_DIR=$(PROJECT)/$(LP_SIGNOFF_OUT)/parasitics
+
+# Lay it out through global placement and check it, prove its netlist against
+# its RTL and run the early sign-off check on it, for CI. It works in a
+# variant of its own, which leaves a routed layout alone.
+fast-lp-ci: fast-lp-source
+	$(MAKE) --no-print-directory fast-lp-ci-steps LP_VARIANT=fast-lp-ci
+
+fast-lp-ci-steps:
+	$(LP) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
+	$(LP) equivalence EQUIV_DIR=build/flow/equivalence-fast-lp
+	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_fast_lp.toml \
+	  EARLY_DEF=$(LP_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast-lp
+
+# Split a layout's sign-off power by group and unit: the power check alone on
+# the layout (POWER_CONFIG into POWER_RUN), the clock groups of its database,
+# and the tables of scripts/power_split.py
+POWER_CONFIG ?= signoff/cubeb_trk_fast.toml
+POWER_RUN ?= build/signoff/fast-power
+POWER_ODB ?= $(FAST_RESULTS)/6_final.odb
+POWER_LABEL ?= fast-1
+power-split:
+	$(PINNED) signoff run $(POWER_CONFIG) -j $(THREADS) --only power --out $(POWER_RUN)
+	CLOCK_GROUPS_ODB=$(POWER_ODB) CLOCK_GROUPS_TSV=$(POWER_RUN)/clock_groups.tsv $(PINNED) $(PNR_CMD) \
+	  scripts/clock_groups.tcl > $(POWER_RUN)/clock_groups.log 2>&1 || { tail -3 $(POWER_RUN)/clock_groups.log; exit 1; }
+	python3 scripts/power_split.py $(POWER_RUN) $(POWER_RUN)/clock_groups.tsv --label $(POWER_LABEL) \
+	  > $(POWER_RUN)/power_split.rst
+	cat $(POWER_RUN)/power_split.rst
+
+# Estimate a trial's power with the workload's activity, at placement
+# (ESTIMATE_TREE=0, ideal clocks, no tree), after the tree or at global route,
+# from its DEF; ESTIMATE_SCALE holds the calibration's factors for the
+# sequential, clock and combinational groups
+ESTIMATE_DEF ?= $(LP_RESULTS)/5_1_grt.def
+ESTIMATE_TREE ?= 1
+ESTIMATE_ACTIVITY ?= build/signoff/fast-power/activity/activity.tcl
+ESTIMATE_SCALE ?= 1 1 1
+ESTIMATE_LOG ?= $(basename $(ESTIMATE_DEF))_power_estimate.log
+power-estimate:
+	ESTIMATE_DEF=$(ESTIMATE_DEF) ESTIMATE_TREE=$(ESTIMATE_TREE) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+	  ESTIMATE_SDC_DIR=$(FAST_SDC_DIR) ESTIMATE_SCALE="$(ESTIMATE_SCALE)" \
+	  $(PINNED) $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) scripts/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1; \
+	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci fast-ci
 

@@ -55,12 +55,22 @@ foreach iterm $memory_pins {
 }
 puts "Took [llength $memory_pins] memory clock pins off core_clk"
 
-# Build both trees with leaves of eight sinks at most
+# Build both trees with leaves of eight sinks at most, within 60 um, unless
+# the layout's settings give other leaves (CTS_CLUSTER_SIZE and
+# CTS_CLUSTER_DIAMETER)
 set cts_args {}
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
     set cts_args $::env(CTS_TOOL_ARGS)
 }
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$cts_args
+set cluster_size 8
+set cluster_diameter 60
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+    set cluster_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -196,8 +206,14 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold at both corners
-repair_design
+# Repair setup, then hold at both corners. Where the layout's settings give a
+# longest wire (CTS_MAX_WIRE_LENGTH, in um), longer wires get buffers here,
+# since the routed repair does not cut a routed net for its length.
+if {[info exists ::env(CTS_MAX_WIRE_LENGTH)] && $::env(CTS_MAX_WIRE_LENGTH) ne ""} {
+    repair_design -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
