@@ -75,20 +75,8 @@ report_state "before repair"
 # Repair in rounds until setup and hold meet on the new extraction. One round
 # left setup 0.12 ns short, since each round's new buffers and routes change
 # the neighbours that the next timing sees.
-set rounds 4
-for {set round 1} {$round <= $rounds} {incr round} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
-        break
-    }
-
-    # Repair with the flow's margins and place what changed
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+proc route_changes {} {
+    global reports
     detailed_placement
     check_placement -verbose
 
@@ -103,17 +91,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_connect
 
     extract
-    report_state "after round $round"
 }
 
+proc repair_rounds {rounds label} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+            break
+        }
+
+        # Repair with the flow's margins and place what changed
+        remove_fillers
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        route_changes
+        report_state "after $label$round"
+    }
+}
+
+proc stop_unless_met {rounds} {
+    global results
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup < 0 || $hold < 0} {
+        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3
+        report_checks -path_delay min -group_path_count 5 -digits 3
+        write_db $results/5_4_route_repair_unmet.odb
+        error "route repair: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
+    }
+}
+
+set rounds 4
+repair_rounds $rounds "round "
+
 # Stop the flow on a repair that did not meet
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup < 0 || $hold < 0} {
-    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -group_path_count 5 -digits 3
-    write_db $results/5_4_route_repair_unmet.odb
-    error "route repair: setup $setup ns or hold $hold ns is still negative after $rounds rounds"
+stop_unless_met $rounds
+
+# Where the layout's settings ask for it (ROUTE_RECOVER_POWER, the percent of
+# the paths with slack to take), give slack back for power by smaller cells,
+# route what changed, and repair again on the new extraction
+if {[info exists ::env(ROUTE_RECOVER_POWER)] && $::env(ROUTE_RECOVER_POWER) ne ""
+    && $::env(ROUTE_RECOVER_POWER) > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -recover_power $::env(ROUTE_RECOVER_POWER)
+    route_changes
+    report_state "after power recovery"
+    repair_rounds $rounds "power recovery round "
+    stop_unless_met $rounds
 }
 
 # Drop the crosstalk settings again, since the database would keep them

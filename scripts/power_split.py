@@ -14,6 +14,7 @@ import argparse
 import collections
 import csv
 import fnmatch
+import json
 import re
 import sys
 
@@ -30,6 +31,17 @@ STALL_GATES = {
     "u_wipeoff.u_run_gate.u_cell",
     "u_replay.u_run_gate.u_cell",
 }
+
+# The gates that the power recovery (release 3.1) adds
+RECOVERY_GATES = {
+    "u_registers.u_config_gate.u_cell", "u_registers.u_request_gate.u_cell",
+    "u_sequencer.u_copy_gate.u_cell", "u_sequencer.u_step_gate.u_cell",
+    "u_peak.u_maximum_gate.u_cell", "u_peak.u_cross_gate.u_cell", "u_peak.u_peak_gate.u_cell",
+    "u_interp.u_divide_gate.u_cell", "u_interp.u_result_gate.u_cell", "u_surface.u_store_gate.u_cell",
+    "u_capture.u_count_gate.u_cell", "u_capture.u_word_gate.u_cell", "u_capture.u_address_gate.u_cell",
+    "u_regport.u_hold_gate.u_cell", "u_regport.u_take_gate.u_cell", "u_regport.u_answer_gate.u_cell",
+} | {f"u_{kind}_ram{n}.u_read_gate.u_cell" for kind, count in (("sample", 4), ("surface", 2), ("code", 2))
+     for n in range(count)}
 
 # Register groups that share an enable, with the signals whose workload duty
 # bounds that enable: the group's enable is on at most in the cycles where all
@@ -57,9 +69,10 @@ PLANNED_GROUPS = [
      "(start | pass_start) & ~stall", ["u_sequencer.pass_start$_DFF_PP0_.Q"]),
     ("u_peak slot maximum and power sum", ["u_peak.max_*", "u_peak.power_sum*"],
      "(start | power_search) & ~stall", ["u_peak.power_search$_DFF_PP0_.Q"]),
-    ("u_peak neighbours", ["u_peak.delay_*", "u_peak.doppler_*", "u_peak.rate_minus*", "u_peak.rate_plus*"],
+    ("u_peak neighbours", ["u_peak.delay_*", "u_peak.doppler_*", "u_peak.rate_minus[*", "u_peak.rate_plus[*"],
      "power_cross & ~stall", ["u_peak.power_cross$_DFF_PP0_.Q"]),
-    ("u_peak update maximum", ["u_peak.peak_*"], "state == COMPARE & ~stall", ["u_peak.state[0]$_DFFE_PP0P_.Q"]),
+    ("u_peak update maximum", ["u_peak.peak_power*", "u_peak.peak_lane*", "u_peak.peak_bin*",
+                               "u_peak.peak_rate*", "u_peak.peak_group*"], "state == COMPARE & ~stall", ["u_peak.state[0]$_DFFE_PP0P_.Q"]),
     ("u_interp divider", ["u_interp.remainder*", "u_interp.divisor*", "u_interp.quotient*",
                           "u_interp.numerator_negative*", "u_interp.denominator_negative*"],
      "state is SETUP or DIVIDE, & ~stall", ["u_interp.state[1]$_DFFE_PP0P_.Q"]),
@@ -135,6 +148,8 @@ def main():
     parser.add_argument("run", help="folder of a sign-off run with its power check")
     parser.add_argument("groups", help="clock groups of the same layout")
     parser.add_argument("--label", default="", help="name of the run, for the titles")
+    parser.add_argument("--json", help="also write the groups and units into this file, for "
+                        "scripts/power_compare.py")
     arguments = parser.parse_args()
 
     power = {}
@@ -165,6 +180,8 @@ def main():
             return f"clock port {group}"
         if group in STALL_GATES:
             return "RTL stall gate"
+        if group in RECOVERY_GATES:
+            return "power recovery gate"
         return "RTL gate with an enable"
 
     # by group
@@ -172,7 +189,8 @@ def main():
     for key in ["registers with an enable, clock in most cycles", "registers without an enable, clock in most cycles",
                 "registers with an enable, clock gated most cycles", "registers without an enable, clock gated most cycles",
                 "clock tree buffers under the ports", "clock tree buffers under the RTL stall gates",
-                "clock tree buffers under the other RTL gates", "clock gates", "memories", "logic and other cells"]:
+                "clock tree buffers under the other RTL gates", "clock tree buffers under the power recovery gates",
+                "clock gates", "memories", "logic and other cells"]:
         groups[key] = [0, 0.0]
     units = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
     gates = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
@@ -200,7 +218,8 @@ def main():
             gates[group][2] += 1
             gates[group][3] += mw
             key = {"RTL stall gate": "clock tree buffers under the RTL stall gates",
-                   "RTL gate with an enable": "clock tree buffers under the other RTL gates"}.get(
+                   "RTL gate with an enable": "clock tree buffers under the other RTL gates",
+                   "power recovery gate": "clock tree buffers under the power recovery gates"}.get(
                        gate_kind(group), "clock tree buffers under the ports")
         elif kind == "gate":
             key = "clock gates"
@@ -210,6 +229,18 @@ def main():
             key = "logic and other cells"
         groups[key][0] += 1
         groups[key][1] += mw
+
+    if arguments.json:
+        unit_power = collections.defaultdict(float)
+        for name, (cell, mw) in power.items():
+            kind = kinds.get(name, (None, None))[0]
+            if kind == "register":
+                unit_power[unit_of(name)] += mw
+        with open(arguments.json, "w") as handle:
+            json.dump({"label": arguments.label, "total_mw": total,
+                       "groups": {k: v for k, v in groups.items()},
+                       "register_units": dict(unit_power),
+                       "gates": len([n for n, (k, g) in kinds.items() if k == "gate"])}, handle, indent=1)
 
     label = f" ({arguments.label})" if arguments.label else ""
     print(table(f"Power by group{label}, {total:.3f} mW", ["group", "instances", "mW", "share"],
