@@ -48,7 +48,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check \
   fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp power-split power-estimate \
   fast-lp-power-sources fast-lp-views fast-lp-views-check fast-lp-checks fast-lp-signoff-run fast-lp-pictures \
-  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps
+  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels
 
 all: place timing
 
@@ -87,6 +87,7 @@ flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(FLOW_CON
 CTS_CLUSTER_SIZE ?= $(call flow_setting,CTS_CLUSTER_SIZE)
 CTS_CLUSTER_DIAMETER ?= $(call flow_setting,CTS_CLUSTER_DIAMETER)
 CTS_MAX_WIRE_LENGTH ?= $(call flow_setting,CTS_MAX_WIRE_LENGTH)
+ROUTE_RECOVER_POWER ?= $(call flow_setting,ROUTE_RECOVER_POWER)
 cts:
 	set -o pipefail; RESULTS_DIR=$(RESULTS) PROJECT_SDC=$(PROJECT)/$(FLOW_SDC) \
 	  CTS_CLUSTER_SIZE="$(CTS_CLUSTER_SIZE)" CTS_CLUSTER_DIAMETER="$(CTS_CLUSTER_DIAMETER)" \
@@ -113,6 +114,7 @@ route-repair:
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" SETUP_SLACK_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=TopMetal1 CROSSTALK_PLAN_TCL="$(CROSSTALK_PLAN_TCL)" \
+	  ROUTE_RECOVER_POWER="$(ROUTE_RECOVER_POWER)" \
 	  $(PINNED) $(PNR_CMD) -threads $(THREADS) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_4_route_repair.log
 
 # Write the final database, DEF and netlist from the routed repair, then merge
@@ -198,19 +200,21 @@ views-check:
 	exit $$status
 
 # Rebuild release 1.0 from the RTL to the GDS, apply ECO 1 to it, lay out the
-# compact derivative and the speed grade, and run the four sign-offs and the
-# project's own checks on the four layouts, with the crosstalk timing of the
-# compact derivative and the speed grade. Every step runs, and any failure
-# fails the target at the end.
+# compact derivative, the speed grade and the low-power speed grade, prove the
+# latter's gated copy against the 1.1 RTL, and run the five sign-offs and the
+# project's own checks on the five layouts, with the crosstalk timing of the
+# last three. Every step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
 	$(MAKE) --no-print-directory eco1-synth eco1 eco1-views
 	$(MAKE) --no-print-directory compact-synth compact compact-views
 	$(MAKE) --no-print-directory fast-synth fast fast-views
+	$(MAKE) --no-print-directory fast-lp-synth fast-lp fast-lp-views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run \
-	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk; do \
+	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk \
+	  fast-lp-gated-proof fast-lp-signoff-run fast-lp-checks fast-lp-crosstalk; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
@@ -218,6 +222,7 @@ signoff:
 	python3 scripts/signoff_figures.py $(ECO1_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(COMPACT_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(FAST_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
+	python3 scripts/signoff_figures.py $(LP_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
 	exit $$status
 
 # Check the floorplan and the scan chains on the final layout, each chain at
@@ -764,11 +769,12 @@ power-split:
 # Estimate a trial's power with the workload's activity, at placement
 # (ESTIMATE_TREE=0, ideal clocks, no tree), after the tree or at global route,
 # from its DEF; ESTIMATE_SCALE holds the calibration's factors for the
-# sequential, clock and combinational groups
+# sequential, clock and combinational groups: the sign-off's figures of trial
+# fast-lp-3 over the estimate of its global route (runs/fast-lp-trials.rst)
 ESTIMATE_DEF ?= $(LP_RESULTS)/5_1_grt.def
 ESTIMATE_TREE ?= 1
 ESTIMATE_ACTIVITY ?= build/signoff/fast-power/activity/activity.tcl
-ESTIMATE_SCALE ?= 1 1 1
+ESTIMATE_SCALE ?= 0.849 0.931 0.430
 ESTIMATE_LOG ?= $(basename $(ESTIMATE_DEF))_power_estimate.log
 power-estimate:
 	ESTIMATE_DEF=$(ESTIMATE_DEF) ESTIMATE_TREE=$(ESTIMATE_TREE) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
@@ -776,7 +782,25 @@ power-estimate:
 	  $(PINNED) $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) scripts/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1; \
 	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
-ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate compact-ci fast-ci
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels
+
+# The derived levels' CI steps side by side, each on cores of its own: the
+# compact derivative, the speed grade and the low-power speed grade through
+# global placement with their checks, then the gated copy's proof against
+# the speed grade's netlist of CI
+CI_LOGS := build/ci-levels
+ci-levels: eco1-source
+	mkdir -p $(CI_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -o eco1-source compact-ci CPUS=0-4 > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory -o eco1-source fast-ci CPUS=5-9 > $(CI_LOGS)/fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory -o eco1-source fast-lp-ci CPUS=10-14 > $(CI_LOGS)/fast-lp.log 2>&1 & lp=$$!; \
+	wait $$compact || { echo "FAIL  make compact-ci"; status=1; }; \
+	wait $$fast || { echo "FAIL  make fast-ci"; status=1; }; \
+	wait $$lp || { echo "FAIL  make fast-lp-ci"; status=1; }; \
+	for level in compact fast fast-lp; do echo "== make $$level-ci"; cat $(CI_LOGS)/$$level.log; done; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) --no-print-directory -o eco1-source -o fast-lp-source fast-lp-gated-proof FAST_VARIANT=fast-ci
 
 # Time both stages of the twiddle multiply at the slow corner with OCV, on the
 # synthesised netlist or, with TWIDDLE_ODB and TWIDDLE_WIRES=placement, a placement

@@ -225,3 +225,37 @@ the update and the static drop.
      - minor, not a fault
      - None: 2.0 measured 0.127% with 92 feed points, and 7% more power gives about 0.14%. Measured on 3.0 with the workload's activity: 0.113% on VDD and 0.124% on VSS at 22.2 mW (run fast-signoff-2), below 2.0's, so the expectation of 0.14% was pessimistic.
      - ``ir`` in the fast sign-off (``ir_drop_pct``)
+
+Release 3.1
+-----------
+
+The power recovery plan was reviewed against the requirements, the whole plan,
+the RTL and release 1.0's per-instance power table before any layout work; the
+review ran no flow. It looked at how new clock gates meet the RTL's stall gates,
+at the enables' timing before and after the tree, and at the pool of registers
+that the plan counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - Most registers that the first split called ungated (``u_peak``, ``u_interp``, 266 of ``u_sequencer``'s 282, ``u_surface``, ``u_wipeoff``, ``u_replay``, the lanes) sit behind the RTL's stall gates, whose enable ``~stall_*`` is on in every cycle of the workload. A new gate on the free clock with the group's own enable loses the freeze: with ``power_search`` at 1 and a stall requested in cycle t-1, the RTL adds the power once at the end of t+1, the new gate at t and again at t+1, so ``RESULT_SUM`` comes out too large (about 45 double adds per slot search at stall density 30); ``rate_s`` steps twice when a stall meets ``pass_start``. Equivalence against the gated copy can't see it, since both sides carry the gate.
+     - serious
+     - The split is corrected: the seven stall gates pass every clock of the workload, and 735 of the 1,624 registers with an enable clocked in most cycles take their clock (run power-split-1). Each new gate of a stalled group is on the free clock with the region's ``~stall`` in its enable (``u_sequencer``, ``u_peak``, ``u_interp``, ``u_surface``). The gated copy (``eco/lp/05-clock-gates-rtl.patch`` alone) is proved against the speed grade's synthesised netlist, which the 3.0 sign-off proves equal to the 1.1 RTL: equivalent in 7 s; with the pass steps' gate lacking ``~stall_pass`` (``tests/lp/p1-free-clock-gate.patch``) the proof fails.
+     - ``make fast-lp-gated-proof`` in ``make signoff`` and CI; the locked bench's stall runs (densities 30, 128, 240, 250) with ``RESULT_SUM`` bit-exact on the patched copy (runs fast-lp-bench and the 3.1 sign-off); the sign-off's equivalence and RTL checks against the patched copy
+   * - P2
+     - Enable paths timed at placement see ideal clocks, so a gate and its registers are clocked together; a write decode from ``creq_addr`` at +0.4 ns at placement ends at -0.1 to -0.3 ns once the tree clocks the gate 0.5 to 0.7 ns early.
+     - minor
+     - The layout constraints before the tree (``constraints/fast_lp/flow.sdc``) give the gates' clock pins 0.7 ns more setup uncertainty, and the gated clock pins their clock's own again, since a pin's uncertainty holds for the clock from there on (trial fast-lp-1 gave it to the 448 registers behind the read gates and left the 512x64 reads at -0.47 ns); with the tree built the margin falls away. On fast-lp-3 the 24 new gates keep +2.48 ns at placement with the margin and +2.72 ns routed on the sign-off's extraction, losing at most 0.83 ns on the way; the enables start at registers a few gates away, so none comes near the margin.
+     - Gating checks placed, after the tree and routed (``scripts/gating_checks.tcl``, runs/fast-lp-trials.rst); the sign-off's slack check on every gate
+   * - P3
+     - The lever-1 pool counted the 32 code read registers (enable ``~(replay_owns & stall_replay)``, on through the workload), ``lfsr`` and ``cycle_count`` (enabled through the update), and called all 179 ``u_regport`` registers host clock (91 are core). About 0.25 mW is overstated.
+     - minor
+     - The code read registers go with the 512x64 read registers to lever 4; ``lfsr`` and ``cycle_count`` stay ungated. Measured on 3.0 (run power-split-1): the 16 groups of lever 1 draw 5.91 mW and the read registers 2.07 mW; ``u_regport`` has 91 core registers with an enable (0.48 mW), and its 142 host registers draw 0.28 mW.
+     - Power by group and unit of 3.0 and 3.1 from the same sign-off version and workload, in one table (runs/power-split.rst, runs/fast-lp.rst)

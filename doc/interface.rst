@@ -15,7 +15,7 @@ Ports
 ==================== ===== ========= ======= =========================================================
 port                 dir   clock     edge    description
 ==================== ===== ========= ======= =========================================================
-``core_clk``         in    core      west    core clock, 122.76 MHz (130.96 MHz in release 3.0)
+``core_clk``         in    core      west    core clock, 122.76 MHz (130.96 MHz in releases 3.0 and 3.1)
 ``core_rst_n``       in    async     west    core reset, active low
 ``smp_data[7:0]``    in    core      west    sample, I in bits 7:4 and Q in bits 3:0, two's complement
 ``smp_strobe``       in    core      west    ``smp_data`` holds a sample in this cycle
@@ -46,6 +46,14 @@ Release 3.0, the speed grade, is the same macro with the core clock at
 (130.944 MHz). Its ports, pins, registers and behaviour are those of
 release 2.0; only the core clock and the port budgets that are shares of its
 period change (see the integration notes).
+
+Release 3.1, the low-power speed grade, is release 3.0 with clock gates in
+front of registers that hold their value, and read registers of the memories
+that load only after a read. Its clock, ports, pins, port budgets and
+behaviour at every port are those of release 3.0; the register map, the
+cycle counts and every result are the same. It draws less than half of 3.0's
+power on the sign-off's workload (see the integration notes), and its scan
+chains 0 to 6 hold one flop more each.
 
 Sample ingest
 ~~~~~~~~~~~~~
@@ -141,14 +149,15 @@ release                             ``ID``       read of 0x0015
 1.1                                 0xCB7B0C01   ``RESULT_SUM``
 2.0, the compact derivative         0xCB7B0C01   ``RESULT_SUM``
 3.0, the speed grade                0xCB7B0C01   ``RESULT_SUM``
+3.1, the low-power speed grade      0xCB7B0C01   ``RESULT_SUM``
 =================================== ============ ==========================
 
 Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, release 2.0 has
-the function of 1.1 on a smaller die, and release 3.0 has it on that die at a
-faster core clock. All four therefore read the same ``ID``. You tell release
-1.0 from the later ones only by a read of 0x0015, which release 1.0 refuses
-because the address is not listed there, and nothing on the port tells 1.1,
-2.0 and 3.0 apart. The next release that changes the function will carry a new
+the function of 1.1 on a smaller die, release 3.0 has it on that die at a
+faster core clock, and release 3.1 has it at that clock with less power. All
+five therefore read the same ``ID``. You tell release 1.0 from the later ones
+only by a read of 0x0015, which release 1.0 refuses because the address is not
+listed there, and nothing on the port tells 1.1, 2.0, 3.0 and 3.1 apart. The next release that changes the function will carry a new
 ``ID`` value.
 
 Results during an update

@@ -706,6 +706,103 @@ without them. The RTL fallback of review item G1 (a register before the
 squarers, the register read data registered a cycle earlier) was not needed
 and the RTL is unchanged.
 
+Power recovery (release 3.1)
+----------------------------
+
+The low-power speed grade ``cubeb_trk_fast_lp`` is release 3.0 with the power
+of the sign-off's workload cut by a quarter: the function of release 1.1 (the
+patched copy, its model and bench), the compact outline with the same pins on
+the same edges in the same order, the 7.636 ns core clock and 3.0's port
+budgets. Its limits are those of 3.0 with one more goal, ``power_mw`` at most
+16.6 (22.17 mW in 3.0, run fast-signoff-2). Releases 1.0 to 3.0 keep their
+layouts.
+
+Where the power goes. The split of 3.0's power (run power-split-1, the record
+of the power split) by the sign-off's per-instance table and the clock tree:
+
+===================================================== ========= ======= =======
+group                                                 instances 3.0 mW  share
+===================================================== ========= ======= =======
+registers with an enable, clocked in most cycles      1,624     8.35    38%
+registers without an enable, clocked in most cycles   944       3.98    18%
+registers clocked in few cycles                       2,762     1.10    5%
+tree buffers under the clock ports                    383       3.20    14%
+tree buffers under the RTL's stall gates              235       2.92    13%
+tree buffers under the other RTL gates                1,024     1.06    5%
+clock gates, memories, logic                                    1.56    7%
+===================================================== ========= ======= =======
+
+Of the 1,624 registers with an enable, 735 take a stall gate's clock; the seven
+stall gates pass every clock of the workload, which requests no stall, and the
+update runs 51.5% of its 7.79 ms.
+
+Levers, with their expected and measured yield (the measured figures are the
+sign-off's on the layout of release 3.1, fast-lp-3, beside fast-1's in one run
+of the same sign-off version on the same workload):
+
+========================================= =================== ===================
+lever                                     expected            measured
+========================================= =================== ===================
+1. clock gates on 16 enable groups        4 to 5 mW           registers with an
+   (1,167 registers)                                          enable clocked in
+                                                              most cycles 8.35 to
+                                                              0.64 mW, with the
+                                                              read registers
+4. read registers load after a read only  about 1.9 mW        (in the line above)
+   (416 registers)
+tree, as a result of 1 and 4              part of 7.2 mW      tree buffers 7.19 to
+                                                              3.49 mW
+2. clustering for capacitance (leaves of  a share of the      no gain at global
+   16 within 100 um)                      tree                route; not used
+3. sizing recovery after the routed       small               taken back by the
+   repair                                                     tool; nothing
+========================================= =================== ===================
+
+Release 3.1 draws 10.874 mW, 51% below 3.0 and 5.7 mW inside the goal.
+
+Gating rules. A group of at least about eight registers that share an enable
+gets one ``cubeb_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on its test
+enable; smaller groups stay as they are. A group whose registers sit behind an
+RTL stall gate keeps its freeze: its new gate is on the free clock with the
+region's ``~stall`` in its enable (review item P1), so that a stalled cycle
+loads nothing. The enable of a gate is exactly the condition under which the
+RTL loads the group, or a superset of it where the RTL's own choice stays in
+front of the register (the request registers of ``u_registers`` on ``creq``),
+so that each gate is an enable that the registers already obey. The 16 groups,
+their enables and their workload duty are in the record of the power split;
+lever 4 gives the eight read registers a load flag ``read_waiting``, set by a
+read and held through hold, and a gate whose enable is ``read_waiting &
+~hold``: the macro holds its output until its next read, and no read is issued
+in a held cycle, so every other cycle would load the value that the register
+already holds.
+
+Enable timing. Before the tree a gate and its registers are clocked together,
+while the tree clocks each gate ahead of its registers by the subtree's delay.
+The layout constraints before the tree (``constraints/fast_lp/flow.sdc``) add
+0.7 ns of setup uncertainty at the gates' clock pins and give the gated clock
+pins their clock's own back, so that only the enables carry it; once the tree
+stands the flow reads them again with the clocks propagated and the margin
+falls away (review item P2). The enables start at registers a few gates
+before their gate: on fast-lp-3 the new gates keep +2.48 ns at placement with
+the margin and +2.72 ns routed on the sign-off's extraction.
+
+Equivalence. The patches are ``eco/lp/05-clock-gates-rtl.patch`` (the gates
+alone) and ``eco/lp/06-read-registers-rtl.patch`` (lever 4), on a copy of the
+patched 1.1 copy. The sign-off's equivalence and RTL checks compare the
+layout's netlist with the patched copy, where both sides carry the gates, so a
+gate that loads where 1.1 does not would pass them. The gated copy (patch 05
+alone) is therefore synthesised by itself and proved against the speed grade's
+synthesised netlist, which 3.0's sign-off proves equal to the 1.1 RTL
+(``make fast-lp-gated-proof``, in ``make signoff`` and CI); it fails on a gate
+without ``~stall`` (``tests/lp/p1-free-clock-gate.patch``). Lever 4 is not a
+combinational equivalence: the locked bench is its test, with the stall runs
+and ``RESULT_SUM``.
+
+Layout. The compact floorplan, pin script, grid and feed points are kept. The
+tree step buffers wires over 600 um (``CTS_MAX_WIRE_LENGTH``), since a routed
+net is not cut for length and trial fast-lp-2 missed on one such wire; leaves
+stay at 8 sinks within 60 um. The trials are in their own record.
+
 Timing budget
 -------------
 

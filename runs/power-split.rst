@@ -19,7 +19,7 @@ synthesis mapped it with one (``$_DFFE`` in its name). The share of a gate's
 clocks that it passes is its output's activity over its input's.
 
 Power by group (fast-1), 22.171 mW
------------------------------------
+----------------------------------
 
 ====================================================  =========  =====  =====
 group                                                 instances  mW     share
@@ -31,6 +31,7 @@ registers without an enable, clock gated most cycles  2603       0.906  4.1%
 clock tree buffers under the ports                    383        3.199  14.4%
 clock tree buffers under the RTL stall gates          235        2.924  13.2%
 clock tree buffers under the other RTL gates          1024       1.063  4.8%
+clock tree buffers under the power recovery gates     0          0.000  0.0%
 clock gates                                           48         0.148  0.7%
 memories                                              8          0.088  0.4%
 logic and other cells                                 73299      1.319  6.0%
@@ -127,8 +128,8 @@ u_registers request address and data  36         0.194  1.000             clock 
 u_sequencer configuration copy        208        1.042  1.000             RTL stall gate       start & ~stall                                    0.00000
 u_sequencer pass steps                77         0.402  1.000             RTL stall gate       (start | pass_start) & ~stall                     0.00006
 u_peak slot maximum and power sum     61         0.309  1.000             RTL stall gate       (start | power_search) & ~stall                   0.02409
-u_peak neighbours                     145        0.774  1.000             RTL stall gate       power_cross & ~stall                              0.00005
-u_peak update maximum                 40         0.205  1.000             RTL stall gate       state == COMPARE & ~stall                         0.00016
+u_peak neighbours                     144        0.769  1.000             RTL stall gate       power_cross & ~stall                              0.00005
+u_peak update maximum                 39         0.201  1.000             RTL stall gate       state == COMPARE & ~stall                         0.00016
 u_interp divider                      61         0.324  1.000             RTL stall gate       state is SETUP or DIVIDE, & ~stall                0.00005
 u_interp results                      50         0.265  1.000             RTL stall gate       start | state == FINISH, & ~stall                 0.00005
 u_surface write register              43         0.202  1.000             RTL stall gate       unload_valid & ~stall                             0.02810
@@ -155,8 +156,9 @@ What the split shows
   requests no stall; the registers and tree behind them draw as if they were
   on the free clock. The other RTL gates work: the FFT's passes 3.1% of the
   clocks, and its 1,790 registers draw 0.58 mW.
-- The groups to gate draw 9.2 mW between them, and every enable among them is
-  on in at most 2.8% of the cycles, most in well under 0.1%.
+- The groups to gate draw 7.98 mW between them (5.91 mW in the 16 groups of
+  lever 1, 2.07 mW in the read registers), and every enable among them is on
+  in at most 2.8% of the cycles, most in well under 0.1%.
 
 Groups to gate and registers to change
 --------------------------------------
@@ -168,13 +170,13 @@ above; each new gate has ``scan_en`` on its test enable.
   configuration (227) and the request's address and data (36) of
   ``u_registers``; the configuration copy (208) and the pass steps (77) of
   ``u_sequencer``; the slot maximum with the power sum (61), the neighbours
-  (145) and the update maximum (40) of ``u_peak``; the divider (61) and the
+  (144) and the update maximum (39) of ``u_peak``; the divider (61) and the
   results (50) of ``u_interp``; the write register of ``u_surface`` (43); the
   word (64), count (15) and write address (11) of ``u_capture``; the request
   (49) and answer (33) on the core side of ``u_regport`` and its hold
   registers on the host side (49). The stalled groups (``u_sequencer``,
   ``u_peak``, ``u_interp``, ``u_surface``) have their region's ``~stall`` in
-  the gate's enable. That is 16 gates for 1,169 registers.
+  the gate's enable. That is 16 gates for 1,167 registers.
 - Lever 4, registers that load in every cycle without need: the 384 read
   registers of the 512x64 memories and the 32 of the code memories, whose
   enable is ``~hold``; they need to load only in the first cycle without hold

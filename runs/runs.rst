@@ -148,3 +148,8 @@ Records:
 * ``antenna-fast.rst``: the stricter antenna deck on the final GDS of release 3.0 (run antenna-fast).
 * ``fill-fast.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.0 (run fill-fast).
 * ``release-30.rst``: release 3.0, ``make signoff`` with ``--release`` on the four configurations from a clean checkout (run release-5).
+* ``power-split.rst``: release 3.0's power split by group, unit and clock gate from the sign-off's per-instance table, the groups to gate with their enable duty, and where the plan's split was wrong (run power-split-1).
+* ``fast-lp-trials.rst``: the low-power speed grade's netlist, its equivalence and gated proof, the trials fast-lp-1 to fast-lp-5 with the power estimate at placement, after the tree and at global route, its calibration, and the gating checks placed and routed (runs fast-lp-synth-equiv, fast-lp-bench, fast-lp-1 to fast-lp-5).
+* ``fast-lp.rst``: the sign-off of the low-power speed grade, its power by group and unit beside 3.0's, crosstalk, checks, reset widths and views, and the table against release 3.0 (runs fast-lp-signoff-1, fast-lp-power, crosstalk-fast-lp-1, reset-width-fast-lp, views-fast-lp, views-fast-2).
+* ``antenna-fast-lp.rst``: the stricter antenna deck on the final GDS of release 3.1 (run antenna-fast-lp).
+* ``fill-fast-lp.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.1 (run fill-fast-lp).
