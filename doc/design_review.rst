@@ -257,5 +257,5 @@ that the plan counted.
    * - P3
      - The lever-1 pool counted the 32 code read registers (enable ``~(replay_owns & stall_replay)``, on through the workload), ``lfsr`` and ``cycle_count`` (enabled through the update), and called all 179 ``u_regport`` registers host clock (91 are core). About 0.25 mW is overstated.
      - minor
-     - The code read registers go with the 512x64 read registers to lever 4; ``lfsr`` and ``cycle_count`` stay ungated. Measured on 3.0 (run power-split-1): the 16 groups of lever 1 draw 5.91 mW and the read registers 2.07 mW; ``u_regport`` has 91 core registers with an enable (0.48 mW), and its 142 host registers draw 0.28 mW.
+     - The code read registers go with the 512x64 read registers to lever 4; ``lfsr`` and ``cycle_count`` stay ungated. Measured on 3.0 (run power-split-1): the 16 groups of lever 1 draw 5.73 mW and the read registers 2.07 mW; ``u_regport`` has 91 core registers with an enable (0.48 mW), and its 142 host registers draw 0.28 mW.
      - Power by group and unit of 3.0 and 3.1 from the same sign-off version and workload, in one table (runs/power-split.rst, runs/fast-lp.rst)

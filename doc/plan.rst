@@ -744,7 +744,7 @@ of the same sign-off version on the same workload):
 lever                                     expected            measured
 ========================================= =================== ===================
 1. clock gates on 16 enable groups        4 to 5 mW           registers with an
-   (1,167 registers)                                          enable clocked in
+   (1,135 registers)                                          enable clocked in
                                                               most cycles 8.35 to
                                                               0.64 mW, with the
                                                               read registers

@@ -126,7 +126,7 @@ group                                 registers  mW     clocks per cycle  clock 
 u_registers configuration             227        1.282  1.000             clock port core_clk  creq & creq_write                                 0.00034
 u_registers request address and data  36         0.194  1.000             clock port core_clk  creq                                              0.00034
 u_sequencer configuration copy        208        1.042  1.000             RTL stall gate       start & ~stall                                    0.00000
-u_sequencer pass steps                77         0.402  1.000             RTL stall gate       (start | pass_start) & ~stall                     0.00006
+u_sequencer pass steps                45         0.223  1.000             RTL stall gate       (start | pass_start) & ~stall                     0.00006
 u_peak slot maximum and power sum     61         0.309  1.000             RTL stall gate       (start | power_search) & ~stall                   0.02409
 u_peak neighbours                     144        0.769  1.000             RTL stall gate       power_cross & ~stall                              0.00005
 u_peak update maximum                 39         0.201  1.000             RTL stall gate       state == COMPARE & ~stall                         0.00016
@@ -156,8 +156,8 @@ What the split shows
   requests no stall; the registers and tree behind them draw as if they were
   on the free clock. The other RTL gates work: the FFT's passes 3.1% of the
   clocks, and its 1,790 registers draw 0.58 mW.
-- The groups to gate draw 7.98 mW between them (5.91 mW in the 16 groups of
-  lever 1, 2.07 mW in the read registers), and every enable among them is on
+- The groups to gate draw 7.80 mW between them (5.73 mW in the 16 groups
+  of lever 1, 2.07 mW in the read registers), and every enable among them is on
   in at most 2.8% of the cycles, most in well under 0.1%.
 
 Groups to gate and registers to change
@@ -168,7 +168,7 @@ above; each new gate has ``scan_en`` on its test enable.
 
 - Lever 1, clock gates in front of the groups that share an enable: the
   configuration (227) and the request's address and data (36) of
-  ``u_registers``; the configuration copy (208) and the pass steps (77) of
+  ``u_registers``; the configuration copy (208) and the pass steps (45) of
   ``u_sequencer``; the slot maximum with the power sum (61), the neighbours
   (144) and the update maximum (39) of ``u_peak``; the divider (61) and the
   results (50) of ``u_interp``; the write register of ``u_surface`` (43); the
@@ -176,7 +176,7 @@ above; each new gate has ``scan_en`` on its test enable.
   (49) and answer (33) on the core side of ``u_regport`` and its hold
   registers on the host side (49). The stalled groups (``u_sequencer``,
   ``u_peak``, ``u_interp``, ``u_surface``) have their region's ``~stall`` in
-  the gate's enable. That is 16 gates for 1,167 registers.
+  the gate's enable. That is 16 gates for 1,135 registers.
 - Lever 4, registers that load in every cycle without need: the 384 read
   registers of the 512x64 memories and the 32 of the code memories, whose
   enable is ``~hold``; they need to load only in the first cycle without hold

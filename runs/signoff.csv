@@ -63,3 +63,19 @@ cubeb_trk_fast,synth_cells,28877
 cubeb_trk_fast,timed_endpoints,41172
 cubeb_trk_fast,update_overhead_cycles,567
 cubeb_trk_fast,wire_length_um,1.82128e+06
+cubeb_trk_fast_lp,bench_update_cycles,262711
+cubeb_trk_fast_lp,bench_update_passes,32
+cubeb_trk_fast_lp,cell_area_um2,635764
+cubeb_trk_fast_lp,core_area_um2,2.1418e+06
+cubeb_trk_fast_lp,die_area_um2,2.20652e+06
+cubeb_trk_fast_lp,excepted_endpoints,4518
+cubeb_trk_fast_lp,exceptions,17
+cubeb_trk_fast_lp,hold_slack_ns,0.069716
+cubeb_trk_fast_lp,max_delays_ns,7.636
+cubeb_trk_fast_lp,period_ns,7.636
+cubeb_trk_fast_lp,power_mw,10.874
+cubeb_trk_fast_lp,setup_slack_ns,0.359103
+cubeb_trk_fast_lp,synth_cells,29637
+cubeb_trk_fast_lp,timed_endpoints,41324
+cubeb_trk_fast_lp,update_overhead_cycles,567
+cubeb_trk_fast_lp,wire_length_um,1.85212e+06

@@ -65,7 +65,7 @@ PLANNED_GROUPS = [
                                         "u_sequencer.stall_density*"],
      "start & ~stall", ["u_registers.start$_DFF_PP0_.Q"]),
     ("u_sequencer pass steps", ["u_sequencer.rate_index*", "u_sequencer.group[*",
-                                "u_sequencer.pass_slot*", "u_sequencer.rate_s*", "u_sequencer.final_pass*"],
+                                "u_sequencer.pass_slot*", "u_sequencer.rate_s[*", "u_sequencer.final_pass*"],
      "(start | pass_start) & ~stall", ["u_sequencer.pass_start$_DFF_PP0_.Q"]),
     ("u_peak slot maximum and power sum", ["u_peak.max_*", "u_peak.power_sum*"],
      "(start | power_search) & ~stall", ["u_peak.power_search$_DFF_PP0_.Q"]),
