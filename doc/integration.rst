@@ -184,21 +184,21 @@ The kit's filler was run on a copy of each release's final GDS, with fill
 kept out of the memory outlines below Metal5 and without the filler's Activ
 and GatPoly step. The macro then reaches these densities (run fill-2 for 1.0,
 which run fill-1 on the layout before the routed repair matches within 0.06
-points, run fill-eco1 for 1.1, run fill-compact for 2.0 and run fill-fast for
-3.0):
+points, run fill-eco1 for 1.1, run fill-compact for 2.0, run fill-fast for
+3.0 and run fill-fast-lp for 3.1):
 
-========= ============ =============== ================== ===============
-layer     1.0 (fill-2) 1.1 (fill-eco1) 2.0 (fill-compact) 3.0 (fill-fast)
-========= ============ =============== ================== ===============
-Activ     31.92%       31.94%          32.87%             32.87%
-GatPoly   24.08%       24.05%          19.88%             19.83%
-Metal1    27.25%       27.29%          32.29%             32.40%
-Metal2    27.04%       27.06%          24.49%             24.64%
-Metal3    27.22%       27.26%          27.76%             27.31%
-Metal4    32.19%       32.14%          32.22%             31.93%
-Metal5    30.50%       30.33%          29.13%             27.97%
-TopMetal1 30.44%       30.44%          29.83%             29.20%
-========= ============ =============== ================== ===============
+========= ============ =============== ================== =============== ===================
+layer     1.0 (fill-2) 1.1 (fill-eco1) 2.0 (fill-compact) 3.0 (fill-fast) 3.1 (fill-fast-lp)
+========= ============ =============== ================== =============== ===================
+Activ     31.92%       31.94%          32.87%             32.87%          32.90%
+GatPoly   24.08%       24.05%          19.88%             19.83%          19.77%
+Metal1    27.25%       27.29%          32.29%             32.40%          32.49%
+Metal2    27.04%       27.06%          24.49%             24.64%          24.44%
+Metal3    27.22%       27.26%          27.76%             27.31%          27.25%
+Metal4    32.19%       32.14%          32.22%             31.93%          31.59%
+Metal5    30.50%       30.33%          29.13%             27.97%          27.76%
+TopMetal1 30.44%       30.44%          29.83%             29.20%          29.52%
+========= ============ =============== ================== =============== ===================
 
 No release meets the kit's global minimum of 35% on Activ and Metal1 to
 Metal5. The 25% window minimum fails on Metal1, Metal2 and Metal3 in 3, 8 and
@@ -208,7 +208,9 @@ tracks are busier in the smaller die, so Metal2 reaches only 24.5%. Its 25%
 window minimum passes on Metal1 but fails on Metal2 and Metal3 in 11 and 4 of
 the 12 windows of its die, at 19.3% at worst. Release 3.0 fails the same
 window rules on Metal2 and Metal3 (11 and 4 windows, 19.6% at worst) and one
-Metal5 window along the south edge (24.7%). Your chip's density check must therefore account for the macro's
+Metal5 window along the south edge (24.7%), and release 3.1 the same rules
+with two Metal5 windows there (24.5% at worst; Metal2 19.3%). Your chip's
+density check must therefore account for the macro's
 area. Treating the fill as grounded, run fill-1 estimates that it adds 2% to
 11% to the capacitance of the longest nets of 1.0. The estimate was not
 repeated for 1.1, and the effect on the macro's slack and clock skew was not
@@ -451,3 +453,72 @@ What a chip must do differently from 2.0:
 * Time the macro's ports with the 3.0 models, in particular the scan ports.
 * Nothing else changes: outline, pins, supply straps, feed points and the fill
   and antenna advice are those of 2.0.
+
+Release 3.1, the low-power speed grade
+--------------------------------------
+
+Release 3.1 is release 3.0 with less power: the same function, modes, ports,
+pins, pin order, outline, grid, core clock (7.636 ns) and port budgets, with
+clock gates in front of 1,135 registers that hold their value in most cycles
+and read registers of the memories that load only after a read. Its views
+are in ``views-fast-lp/`` (abstract and the six timing models, committed) and
+``build/views-fast-lp/`` (``make fast-lp-views``), in the same roles as those
+of the earlier releases. Figures below are from run fast-lp-signoff-1 unless
+another run is named.
+
+The abstract has the outline, pins and supply straps of 2.0 and 3.0, and the
+feed points are the same 92 on each rail
+(``signoff/fast_lp_power_sources.toml``). The port budgets are those of 3.0
+(the table above), counted from the mean clock arrival at the macro's
+registers; constraints for the chip's own timing of the macro are
+``build/views-fast-lp/cubeb_trk_MODE.sdc``.
+
+The clock insertion delay at the core registers is 1.649 ns at the slow
+corner and 0.685 ns at the fast one (1.672 and 0.691 ns in 3.0), with the port
+registers within 0.167 ns of the mean (0.117 ns in 3.0); the host clock's is
+0.588 ns and 0.246 ns (0.429 and 0.178 ns in 3.0), since its tree now has a
+gate in front of the register port's hold registers. Balance your tree to
+these arrivals.
+
+Power on the sign-off's workload is 10.9 mW (22.2 mW in 3.0, measured again
+with the same sign-off version and workload), of which the clock trees take
+3.7 mW (7.3 mW). The static drop with that activity and the 92 feed points is
+0.073% on VDD and 0.069% on VSS (0.113% and 0.124% in 3.0), estimates as
+before. Power depends on the workload: the gates save where registers hold
+their value, so a chip that keeps the update running all the time, or
+requests many stalls, sees less of the saving.
+
+A reset pin needs a pulse of 0.334 ns (``core_rst_n``) and 0.306 ns
+(``host_rst_n``) at the slow corner, and in scan mode the widest pulse needed
+is 0.546 ns, so the interface guide's 0.5 ns and 1 ns hold for 3.1 (run
+reset-width-fast-lp).
+
+With crosstalk counted by the router, 3.1 keeps +0.312 ns of setup (capture
+mode, at the squarers fed by the surface memories), +0.555 ns at the register
+read into ``u_registers.cack_rdata`` and +0.068 ns of hold (run
+crosstalk-fast-lp-1). The stricter antenna deck finds no marker on its GDS
+(run antenna-fast-lp), and the fill trial is in the fill section above (run
+fill-fast-lp).
+
+Test. Each new gate has ``scan_en`` on its test enable, so every register
+shifts in shift mode. The eight read registers' load flags are scan flops
+too: chains 0 to 6 hold 742 flops each (741 and 740 in 3.0) and chain 7 144,
+so a shift of 3.1 takes 742 cycles. ``make fast-lp-checks`` simulates a shift
+through every chain on the final netlist.
+
+The models of 3.1 lie within 0.077 ns of the flat block on its sign-off
+parasitics (run views-fast-lp). Against the models of 3.0, 85 of the 1,400
+port checks move by more than 2% of the period: the scan ports (``scan_in[3]``
+needs up to 1.21 ns more setup, ``scan_out[3]`` leaves up to 0.88 ns later),
+``smp_data[2]``, ``smp_strobe`` and ``smp_epoch`` (up to 0.48 ns more setup and
+0.34 ns less hold, at the slow corner) and ``irq_status[3]`` (0.16 ns later).
+No ``reg_`` port moves by as much.
+
+What a chip must do differently from 3.0:
+
+* Time the macro's ports with the 3.1 models, in particular the scan and
+  sample ports, and shift 742 cycles per pattern.
+* Budget power with 3.1's figure only for a workload like the sign-off's;
+  take 3.0's as the bound for one that keeps every unit busy.
+* Nothing else changes: outline, pins, supply straps, feed points, clock,
+  port budgets and the fill and antenna advice are those of 3.0.

@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 is the low-power speed grade: release 3.0 with the power of the
+sign-off's workload cut from 22.17 mW to 10.87 mW, exactly the function of
+release 1.1, in the compact outline with the same pins on the same edges in
+the same order, at the 7.636 ns core clock with 3.0's port budgets. Its level
+is ``cubeb_trk_fast_lp``, configured in ``signoff/cubeb_trk_fast_lp.toml``
+with its own locked limits (3.0's with ``power_mw`` at most 16.6). The module
+stays ``cubeb_trk``; ``ID`` reads as in 1.1 to 3.0.
+
+The change is in a copy of the patched 1.1 RTL, by two patches in ``eco/lp/``
+with the record of the power split as their reason: 16 clock gates in front of
+the groups of registers that share an enable (1,135 registers, the stalled
+groups with their region's ``~stall`` in the gate's enable), and read
+registers of the 512x64 and code memories that load only in the first cycle
+without hold after a read (416 registers behind 8 gates). The gated copy alone
+is proved against the 1.1 RTL through 3.0's synthesised netlist (``make
+fast-lp-gated-proof``), and the layout against the patched copy by the
+sign-off's equivalence and RTL checks; the locked bench passes on the copy,
+with its stall runs and ``RESULT_SUM``. The layout is the speed grade's flow
+with ``flow/fast_lp.mk``: the same floorplan, pin script, grid and feed
+points, the gates' enables held 0.7 ns early before the tree, and wires over
+600 um buffered at the tree. Clustering the tree's leaves for capacitance and
+sizing recovery after the routed repair were tried and gave nothing
+(runs/fast-lp-trials.rst). Shared scripts gained only switches that releases
+1.0 to 3.0 leave unset, and ``make signoff`` rebuilds their DEFs byte for byte.
+
+Run fast-lp-signoff-1, ``make fast-lp-signoff-run LP_SIGNOFF_ARGS=--record``
+on the layout of fast-lp-3 with the kit's extra DRC rules, gave SIGNOFF PASS
+with the power and die goals met, and the project's own checks, the reset
+widths and the crosstalk floor pass on that layout. Release 3.1 is commit
+1745445; its release run, release-6, is not yet recorded here. The records are
+``runs/power-split.rst``, ``runs/fast-lp-trials.rst``, ``runs/fast-lp.rst``,
+``runs/antenna-fast-lp.rst`` and ``runs/fill-fast-lp.rst``.
+
+============================== =====================================================
+view of release 3.1            where
+============================== =====================================================
+abstract with antenna figures  ``views-fast-lp/cubeb_trk.lef``, committed
+timing models, 3 modes x 2     ``views-fast-lp/cubeb_trk_MODE_CORNER.lib``, committed
+corners
+layout, netlist, parasitics,   ``build/views-fast-lp/`` from ``make fast-lp-views``,
+constraints by mode            not committed
+============================== =====================================================
+
+===================== ===================================================
+figure of release 3.1 value (run fast-lp-signoff-1)
+===================== ===================================================
+core clock            7.636 ns (130.96 MHz)
+power                 10.87 mW on the workload (3.0: 22.17 mW), estimate
+worst setup slack     +0.359 ns (func, capture), +3.144 ns (shift)
+worst hold slack      +0.070 ns, fast corner
+with crosstalk        +0.312 ns setup, +0.068 ns hold (crosstalk-fast-lp-1)
+die                   1,758.24 x 1,254.96 um, 2,206,521 um2
+utilisation           74.4%
+cells                 29,637 synthesized, 36,949 placed, 72 clock gates
+static drop           0.073% on VDD, 0.069% on VSS, estimate
+update overhead       567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants     99.4% lines, 95.1% branches; 27/30, 17/20
+===================== ===================================================
+
+The open items of 3.0 stand for 3.1, with these changes: the fill and the
+stricter antenna deck ran on its GDS (runs fill-fast-lp and antenna-fast-lp);
+its timing models differ from those of 3.0 on 85 of 1,400 port checks by more
+than 2% of the period (scan ports, three sample inputs and ``irq_status[3]``),
+so a chip that moves from 3.0 to 3.1 times its paths to the macro again
+(integration notes, Release 3.1); five mutants survive on the patched copy,
+two of which change only power, and the bench is locked for this release; and
+the power figure holds for a workload like the sign-off's.
+
 Release 3.0
 -----------
 

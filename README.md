@@ -7,14 +7,16 @@ satellite's 4,092-chip pilot code over 48 delay hypotheses at 1/8 chip, up to
 32-point pipelined FFT. It then refines code phase, Doppler and rate by
 parabolic interpolation around the power peak. The block is one flat hard
 macro, `cubeb_trk`, on IHP SG13G2 at 122.76 MHz, with about 29,000 cells and
-eight SRAMs, and its speed grade (release 3.0) runs the same macro at
-130.96 MHz.
+eight SRAMs. Its speed grade (release 3.0) runs the same macro at 130.96 MHz,
+and release 3.1 runs it at that clock with half the power.
 
-<img src="runs/fast.png" width="480" alt="Routed layout of cubeb_trk_fast, release 3.0">
+<img src="runs/fast-lp.png" width="480" alt="Routed layout of cubeb_trk_fast_lp, release 3.1">
 
-The routed layout of release 3.0, the speed grade (run fast-1, `make
-fast-pictures`; its global-route congestion map is
-[runs/fast-congestion.png](runs/fast-congestion.png)). The compact derivative
+The routed layout of release 3.1, the low-power speed grade (run fast-lp-3,
+`make fast-lp-pictures`; its global-route congestion map is
+[runs/fast-lp-congestion.png](runs/fast-lp-congestion.png)). The speed grade of
+release 3.0 is [runs/fast.png](runs/fast.png) (run fast-1, `make
+fast-pictures`). The compact derivative
 of release 2.0 is [runs/compact.png](runs/compact.png) (run compact-2, `make
 compact-pictures`). The layout of release 1.0 is
 [runs/routed.png](runs/routed.png) (run signoff-4, `make routed-picture`), and
@@ -25,6 +27,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
+| 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run fast-lp-signoff-1 (SIGNOFF PASS, commit 89d98cf); the release run release-6 from commit 1745445 is not yet recorded |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
 | 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
@@ -32,23 +35,37 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 `make signoff` from a clean checkout rebuilds the 1.0 layout (the same DEF as
 release-1), applies ECO 1 to it (the same DEF as eco1-5), lays out the compact
-derivative from the patched copy of 1.1 (the same DEF as compact-2) and the
+derivative from the patched copy of 1.1 (the same DEF as compact-2), the
 speed grade from the same copy synthesised for 7.636 ns (the same DEF as
-fast-1), writes the views of all four, and runs the sign-off command on the
-four configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
-`signoff/cubeb_trk_compact.toml` and `signoff/cubeb_trk_fast.toml`) and the
-project's own checks on the four layouts: the floorplan and chain checks, the
-four-state reset run, the scan shift through all eight chains, the throughput
-figure, on 2.0 and 3.0 the crosstalk timing with a floor of zero, and on 3.0
-the reset widths at its period. The release notes are in
+fast-1) and the low-power speed grade from that copy with the patches of
+`eco/lp/` (the same DEF as fast-lp-3), proves the latter's gated copy against
+the 1.1 RTL, writes the views of all five, and runs the sign-off command on the
+five configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
+`signoff/cubeb_trk_compact.toml`, `signoff/cubeb_trk_fast.toml` and
+`signoff/cubeb_trk_fast_lp.toml`) and the project's own checks on the five
+layouts: the floorplan and chain checks, the four-state reset run, the scan
+shift through all eight chains, the throughput figure, on 2.0, 3.0 and 3.1 the
+crosstalk timing with a floor of zero, and on 3.0 and 3.1 the reset widths at
+their period. The release notes are in
 [doc/release.rst](doc/release.rst), the ECO's record is
 [runs/eco1.rst](runs/eco1.rst), the derivative's are
 [runs/compact-floorplan.rst](runs/compact-floorplan.rst) and
 [runs/compact.rst](runs/compact.rst), and the speed grade's are
 [runs/crosstalk-estimate.rst](runs/crosstalk-estimate.rst),
-[runs/fast-trials.rst](runs/fast-trials.rst) and [runs/fast.rst](runs/fast.rst).
+[runs/fast-trials.rst](runs/fast-trials.rst) and [runs/fast.rst](runs/fast.rst),
+and the power recovery's are [runs/power-split.rst](runs/power-split.rst),
+[runs/fast-lp-trials.rst](runs/fast-lp-trials.rst) and
+[runs/fast-lp.rst](runs/fast-lp.rst).
 
 ## Targets and results
+
+Release 3.1, the low-power speed grade, is commit 1745445. Its layout,
+fast-lp-3, was signed off by run fast-lp-signoff-1 (`make fast-lp-signoff-run
+LP_SIGNOFF_ARGS=--record`, every check with the kit's extra DRC rules,
+SIGNOFF PASS) at 10.874 mW against the goal of at most 16.6 mW (22.171 mW in
+3.0). Its release run, `make signoff` with `--release` on all five
+configurations from a clean checkout of that commit (run release-6), is not
+yet recorded here.
 
 Release 3.0, the speed grade, is commit 7db8adb. `make signoff
 SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
@@ -85,26 +102,44 @@ for release 1.0. `signoff/pending` holds one row, under the project's own key
 limits; the derivative's and the speed grade's die goal is in their own locked
 limits.
 
-| target (requirements) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
-|---|---|---|---|---|
-| core clock 122.76 MHz (8.146 ns); 3.0: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
-| hold at slow and fast, every mode, 50 ps uncertainty | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
-| setup uncertainty 3% of each period | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
-| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
-| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0) | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
-| static IR drop 3% per rail | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
-| sustained workload: P passes within P x 8,192 + 1,500 cycles | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
-| random stalls leave every result bit-exact | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
-| results bit-exact against the model | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
-| about 32,000 cells | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
-| testbench coverage 90% of lines and branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
-| hand-off views at both corners, every mode | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
-| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
+| target (requirements) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
+|---| --- |---|---|---|---|
+| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| hold at slow and fast, every mode, 50 ps uncertainty | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
+| setup uncertainty 3% of each period | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
+| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
+| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
+| static IR drop 3% per rail | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
+| power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
+| sustained workload: P passes within P x 8,192 + 1,500 cycles | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
+| random stalls leave every result bit-exact | the same | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
+| results bit-exact against the model | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
+| about 32,000 cells | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
+| testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
+| hand-off views at both corners, every mode | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
+| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
 
 Beyond the sign-off command:
 
+* Release 3.1's gates are proved twice: the sign-off's equivalence and RTL
+  checks compare its layout with the patched copy, where both sides carry the
+  gates, and `make fast-lp-gated-proof` proves the copy with the gates alone
+  against 3.0's synthesised netlist, which 3.0's sign-off proves equal to the
+  1.1 RTL, so that a gate that loads where 1.1 does not is found (review row
+  P1); that proof fails on a gate without its region's `~stall`
+  (runs/fast-lp-trials.rst). The read registers' new loads are not a
+  combinational equivalence: the locked bench, with its stall runs and
+  `RESULT_SUM`, is their test.
+* With crosstalk, 3.1 keeps +0.312 ns of setup (the squarers), +0.555 ns at
+  the register read into `cack_rdata` and +0.068 ns of hold (run
+  crosstalk-fast-lp-1), above the floor of zero.
+* The power estimate of the trials (`make power-estimate`) takes the
+  workload's activity at the registers, memories and ports from the record of
+  3.0's power check and propagates it; calibrated group by group on
+  fast-lp-3's sign-off, it put 3.0's global route 6% under 3.0's sign-off
+  figure (runs/fast-lp-trials.rst).
 * Crosstalk is not in the sign-off's timing. The flow repairs the routed
   design with crosstalk counted, the ECO times and repairs its own cells with
   crosstalk too, and on 2.0 and 3.0 `make signoff` fails on any slack below
@@ -130,11 +165,12 @@ Beyond the sign-off command:
   the plan made it far worse with this placer and were dropped
   (runs/compact-floorplan.rst, design review row C1).
 * The kit's antenna deck in its stricter form finds no marker on the GDS of
-  1.0 (antenna-2), 1.1 (antenna-eco1), 2.0 (antenna-compact) or 3.0
-  (antenna-fast).
+  1.0 (antenna-2), 1.1 (antenna-eco1), 2.0 (antenna-compact), 3.0
+  (antenna-fast) or 3.1 (antenna-fast-lp).
 * The reset pins of every release accept the interface guide's shortest
   resets (runs reset-pulse, reset-width-eco1, reset-width-compact-2,
-  reset-width-fast, the last at the 7.636 ns period). The first
+  reset-width-fast and reset-width-fast-lp, the last two at the 7.636 ns
+  period). The first
   compact layout needed 1.060 ns in scan mode and was replaced by one with 4x
   buffers in its reset trees (0.646 ns).
 * The equivalence step of CI is bounded: a bad netlist fails in 232 s, a good
@@ -149,8 +185,9 @@ Open, and left to the chip or not checked:
 * Density: after the kit's filler on a copy of the GDS, Activ and Metal1 to
   Metal5 stay under the kit's 35% global minimum, and Metal1 to Metal3 have
   windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1), 2.0
-  (fill-compact) and 3.0 (fill-fast); 3.0 also has one Metal5 window at 24.7%
-  (nine failing rules, worst window 19.6% on Metal2). The macro is delivered
+  (fill-compact), 3.0 (fill-fast) and 3.1 (fill-fast-lp); 3.0 also has one
+  Metal5 window at 24.7% (nine failing rules, worst window 19.6% on Metal2),
+  and 3.1 two at 24.5% (the same nine rules, worst window 19.3% on Metal2). The macro is delivered
   without fill; the `fill_density` row of `signoff/pending` and the
   integration notes give each release's figures and say where the chip's fill
   may enter.
@@ -175,6 +212,25 @@ Open, and left to the chip or not checked:
   paths to the macro again (runs/fast.rst).
 * The four-state reset run of 3.0 uses its bench's 8.146 ns core clock; it is
   a zero-delay simulation, in which the period changes no outcome.
+* The models of 3.1 differ from those of 3.0 by more than 2% of the period on
+  85 of 1,400 port checks (scan ports, `smp_data[2]`, `smp_strobe`,
+  `smp_epoch` and `irq_status[3]`; `scan_in[3]` needs up to 1.21 ns more
+  setup), and its port registers spread 0.167 ns about the mean clock arrival
+  against 0.117 ns in 3.0; a chip moving from 3.0 must time its paths to the
+  macro again (runs/fast-lp.rst).
+* Five mutants survive on 3.1's patched copy (27 of 30, 17 of 20, above the
+  bars): two change only power (the read registers' load flag stuck at a read,
+  and a load in a held cycle), two take the reset from registers that nothing
+  reads before their first load, and two are weaknesses of the locked bench
+  (`start` stuck at 0 in the pass steps' load, a saturation in the FFT). The
+  bench is locked for this release, so none got a better test. Branch
+  coverage fell from 98.0% to 95.1%, since a gated register's own enable is
+  true whenever its gate passes a clock.
+* 3.1's power holds for the sign-off's workload, in which the update runs half
+  the time and no stall is requested; a workload that keeps every unit busy
+  gains less. Of the power levers, clustering the tree's leaves for
+  capacitance (trial fast-lp-4) and sizing recovery after the routed repair
+  (trial fast-lp-5, taken back by the repair) gave nothing and are not used.
 * Noise glitches, crosstalk on the clock trees, coupling to the chip's wires
   above the macro and the timing effect of fill were not analysed.
 
@@ -182,11 +238,11 @@ Open, and left to the chip or not checked:
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, the speed grade of 3.0, timing budget |
+| [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, the speed grade of 3.0, the power recovery of 3.1, timing budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, colliding requests and resets |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0 and the speed grade of 3.0 |
-| [doc/release.rst](doc/release.rst) | releases 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
-| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative and of the speed grade: failing cases, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0, the speed grade of 3.0 and the low-power speed grade of 3.1 |
+| [doc/release.rst](doc/release.rst) | releases 3.1, 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
+| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative, of the speed grade and of the power recovery: failing cases, fixes and the tests that cover them |
 | [tb/README.rst](tb/README.rst) | the testbench runs of 1.0 and what each checks; the patched copy's README adds those of 1.1 |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools that run each step, and their versions |
@@ -213,11 +269,17 @@ floorplan check (pin order against the released order), equivalence of its
 netlist with the 1.1 RTL and the early check of the compact configuration, and
 the same for the speed grade: its synthesis for 7.636 ns, its flow through
 global placement in a variant of its own with the floorplan check, equivalence
-with the 1.1 RTL and the early check of the fast configuration.
-From a clean clone with an empty home folder it took 17 min 1 s at commit
-7db8adb and 20 min 2 s at commit 73c36eb, which changes documents only, on
-cores 0 to 7 of an otherwise idle machine, exit 0 both times (12 min 49 s at
-commit b35c4fd, before the speed grade's part was added).
+with the 1.1 RTL and the early check of the fast configuration, and the same
+for the low-power speed grade (its patched copy, flow through global placement
+with the floorplan check, equivalence with that copy and the early check),
+then the proof of its gated copy against CI's speed-grade netlist. The three
+derived levels run side by side, each on cores of its own (`make ci-levels`:
+cores 0 to 4, 5 to 9 and 10 to 14).
+From a clean clone with an empty home folder it took 13 min 59 s at commit
+a2184c0 (exit 0), with the sign-off of fast-lp-3 running beside it for its
+first minutes; the speed grade's part alone took 17 min 1 s at commit 7db8adb
+and 20 min 2 s at 73c36eb on cores 0 to 7, when the levels ran one after the
+other.
 
 Other targets:
 
@@ -236,4 +298,6 @@ Other targets:
 | `make compact-synth`, `compact`, `compact-views`, `compact-checks`, `compact-signoff-run`, `compact-crosstalk`, `compact-pictures` | release 2.0: synthesis of the patched copy, the compact layout (`COMPACT_STAGES` restarts from a stage), its views in `build/views-compact/`, the project's checks, its sign-off (`COMPACT_SIGNOFF_ARGS` passes on), its crosstalk timing with a floor of zero, and its pictures |
 | `make compact-ci`, `compact-power-sources` | the CI part of the compact flow; the feed points of its drop check from the routed DEF |
 | `make fast-synth`, `fast`, `fast-views`, `fast-views-check`, `fast-checks`, `fast-signoff-run`, `fast-crosstalk`, `fast-pictures` | release 3.0: synthesis of the patched copy for 7.636 ns, the speed grade's layout (`FAST_STAGES` restarts from a stage), its views in `build/views-fast/` and their check, the project's checks with the reset widths, its sign-off (`FAST_SIGNOFF_ARGS` passes on), its crosstalk timing with a floor of zero, and its pictures |
+| `make fast-lp-synth`, `fast-lp`, `fast-lp-views`, `fast-lp-views-check`, `fast-lp-checks`, `fast-lp-signoff-run`, `fast-lp-crosstalk`, `fast-lp-pictures` | release 3.1: synthesis of the copy with `eco/lp/`, the low-power layout (`LP_STAGES` restarts from a stage), its views in `build/views-fast-lp/` and their check, the project's checks with the reset widths, its sign-off (`LP_SIGNOFF_ARGS` passes on), its crosstalk timing with a floor of zero, and its pictures |
+| `make fast-lp-gated-proof`, `fast-lp-ci`, `ci-levels`, `fast-lp-power-sources`, `power-split`, `power-estimate` | the gated copy proved against 3.0's netlist; the CI part of its flow; the derived levels' CI side by side; its feed points; a layout's sign-off power split by group, unit and gate; a trial's power estimate at placement, after the tree or at global route |
 | `make fast-ci`, `fast-power-sources`, `fast-trial-crosstalk`, `twiddle-timing` | the CI part of the speed grade's flow; its feed points; a trial layout extracted and timed with crosstalk (`FAST_VARIANT`, and `FAST_CROSSTALK_PLAN=1` for the crosstalk plan's net rules); the twiddle stages against their limit |
