@@ -23,6 +23,12 @@ with 24 of 17,938 compare points on 20,000 random cycles, the squarers as on
 fast-lp-bench: 14 of 14 runs, the stall densities 30, 128, 240 and 250 with
 ``RESULT_SUM`` among them; mutants 90% and 85%).
 
+The gates are ``cubeb_clock_gate`` instances in the RTL copy. Synthesis's own
+clock-gating inference was not tried: the synthesis keeps every register with
+its enable, the register policy that the sign-off's RTL check needs, under
+which its documentation says inference gates nothing, and it offers no way to
+put ``scan_en`` on the inferred gates' test enable.
+
 The gated copy alone (patch 05, no lever-4 change) was proved against the
 unchanged 1.1 RTL by ``make fast-lp-gated-proof``: its netlist against the speed
 grade's synthesised netlist, which the sign-off of 3.0 proves equal to the 1.1
@@ -33,7 +39,15 @@ steps' gate without ``~stall_pass``) the same proof failed, with no relation
 between the registers found in its budget (exit 2, an undecided proof fails).
 The first attempt, the gated netlist against the 1.1 RTL with the hints of the
 gated synthesis, gave no answer within 240 s on the multipliers of the
-wipe-off, whose hints came from the other source.
+wipe-off, whose hints came from the other source. The sign-off's equivalence
+and RTL checks passed before the first placement started; the proof in its
+netlist form passed two minutes after trial fast-lp-1's placement had begun.
+
+Gate placement. On fast-lp-3 each of the 24 new gates stands within 27 um of
+the centre of the registers that it clocks (1.3 um for the second code read
+gate, 26.5 um for the read gate of ``u_sample_ram2``, whose 64 registers
+spread 767 um along the memory's pins), with the tree under it built from its
+output; the placer put them there by their wires alone.
 
 Trials
 ------
