@@ -33,7 +33,14 @@ Run fast-lp-signoff-1, ``make fast-lp-signoff-run LP_SIGNOFF_ARGS=--record``
 on the layout of fast-lp-3 with the kit's extra DRC rules, gave SIGNOFF PASS
 with the power and die goals met, and the project's own checks, the reset
 widths and the crosstalk floor pass on that layout. Release 3.1 is commit
-1745445; its release run, release-6, is not yet recorded here. The records are
+1745445. The release run release-6, ``make signoff SIGNOFF_ARGS=--release
+ECO1_SIGNOFF_ARGS=--release COMPACT_SIGNOFF_ARGS=--release
+FAST_SIGNOFF_ARGS=--release LP_SIGNOFF_ARGS=--release`` from a clean checkout
+of that commit, rebuilt 1.0, 1.1, 2.0 and 3.0 byte for byte, laid out the
+low-power speed grade with the DEF of fast-lp-3, proved its gated copy, and
+gave SIGNOFF PASS with nothing open on all five configurations, with the
+project's own checks, the reset widths and the crosstalk floor passing
+(``runs/release-31.rst``). The records are
 ``runs/power-split.rst``, ``runs/fast-lp-trials.rst``, ``runs/fast-lp.rst``,
 ``runs/antenna-fast-lp.rst`` and ``runs/fill-fast-lp.rst``.
 

@@ -153,3 +153,4 @@ Records:
 * ``fast-lp.rst``: the sign-off of the low-power speed grade, its power by group and unit beside 3.0's, crosstalk, checks, reset widths and views, and the table against release 3.0 (runs fast-lp-signoff-1, fast-lp-power, crosstalk-fast-lp-1, reset-width-fast-lp, views-fast-lp, views-fast-2).
 * ``antenna-fast-lp.rst``: the stricter antenna deck on the final GDS of release 3.1 (run antenna-fast-lp).
 * ``fill-fast-lp.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.1 (run fill-fast-lp).
+* ``release-31.rst``: release 3.1, ``make signoff`` with ``--release`` on the five configurations from a clean checkout (run release-6).

@@ -27,7 +27,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
-| 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run fast-lp-signoff-1 (SIGNOFF PASS, commit 89d98cf); the release run release-6 from commit 1745445 is not yet recorded |
+| 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run release-6, commit 1745445, SIGNOFF PASS on all five configurations |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
 | 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
@@ -59,15 +59,23 @@ and the power recovery's are [runs/power-split.rst](runs/power-split.rst),
 
 ## Targets and results
 
-Release 3.1, the low-power speed grade, is commit 1745445. Its layout,
-fast-lp-3, was signed off by run fast-lp-signoff-1 (`make fast-lp-signoff-run
-LP_SIGNOFF_ARGS=--record`, every check with the kit's extra DRC rules,
-SIGNOFF PASS) at 10.874 mW against the goal of at most 16.6 mW (22.171 mW in
-3.0). Its release run, `make signoff` with `--release` on all five
-configurations from a clean checkout of that commit (run release-6), is not
-yet recorded here.
+Release 3.1, the low-power speed grade, is commit 1745445. `make signoff
+SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
+COMPACT_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release
+LP_SIGNOFF_ARGS=--release` from a clean checkout of that commit (run
+release-6, runs/release-31.rst, 108 minutes, exit 0) rebuilt the layouts of
+1.0, the ECO, 2.0 and 3.0 byte for byte, laid out the low-power speed grade
+with the DEF of fast-lp-3, proved its gated copy against the speed grade's
+netlist, and gave **SIGNOFF PASS** from the sign-off command on all five
+configurations with nothing open, with 3.1's power goal met at 10.874 mW
+against at most 16.6 mW (22.171 mW in 3.0); the project's own checks pass on
+the five layouts, and the crosstalk floor on 2.0, 3.0 and 3.1. Later commits
+change only documents (this README, the release note, the integration notes),
+records, and the reason of the `fill_density` row, which gained 3.1's fill
+figures.
 
-Release 3.0, the speed grade, is commit 7db8adb. `make signoff
+Release 3.0, the speed grade, is commit 7db8adb (release-6 rebuilt its DEF
+and passed its sign-off again). `make signoff
 SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
 COMPACT_SIGNOFF_ARGS=--release FAST_SIGNOFF_ARGS=--release` from a clean
 checkout of that commit (run release-5, runs/release-30.rst, 104 minutes,
@@ -86,12 +94,16 @@ open, and the project's own checks on the three layouts pass. Release 1.1
 stays commit 857f73e (run release-3) and release 1.0 commit 0200168 (run
 release-1). The release runs leave out the kit's extra DRC rules, as the
 sign-off command does for a release of over 10,000 cells; runs signoff-4,
-eco1-signoff-1, compact-signoff-2 and fast-signoff-2 ran them on the same
-layouts and passed.
+eco1-signoff-1, compact-signoff-2, fast-signoff-2 and fast-lp-signoff-1 ran
+them on the same layouts and passed.
 
-The figures below are those of run fast-signoff-2 (`make fast-signoff-run
-FAST_SIGNOFF_ARGS=--record` at commit 3a01906 on the layout of fast-1, every
-check with the kit's extra DRC rules, SIGNOFF PASS) for release 3.0, of run
+The figures below are those of run fast-lp-signoff-1 (`make
+fast-lp-signoff-run LP_SIGNOFF_ARGS=--record` at commit 89d98cf on the layout
+of fast-lp-3, every check with the kit's extra DRC rules, SIGNOFF PASS, whose
+figures release-6 reproduced at commit 1745445) for release 3.1, of run
+fast-signoff-2 (`make fast-signoff-run FAST_SIGNOFF_ARGS=--record` at commit
+3a01906 on the layout of fast-1, every check with the kit's extra DRC rules,
+SIGNOFF PASS) for release 3.0, of run
 compact-signoff-2 (commit 47bdce2, layout of compact-2) for release 2.0, of run
 eco1-signoff-1 for release 1.1, whose DEF and figures release-3 reproduced at
 commit 857f73e, and of run signoff-4 (commit 64d2155, reproduced by release-1)
@@ -99,8 +111,8 @@ for release 1.0. `signoff/pending` holds one row, under the project's own key
 `fill_density` (below), which the sign-off command does not judge;
 `tb/pending` does not exist. The RTL of 1.0 is frozen at commit d95dad3
 (runs/freeze.rst), and the outline sized from it is a goal of the locked
-limits; the derivative's and the speed grade's die goal is in their own locked
-limits.
+limits; the derivative's, the speed grade's and the low-power speed grade's
+die goal is in their own locked limits, and so is 3.1's power goal.
 
 | target (requirements) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
 |---| --- |---|---|---|---|
