@@ -53,7 +53,8 @@ that load only after a read. Its clock, ports, pins, port budgets and
 behaviour at every port are those of release 3.0; the register map, the
 cycle counts and every result are the same. It draws less than half of 3.0's
 power on the sign-off's workload (see the integration notes), and its scan
-chains 0 to 6 hold one flop more each.
+chains 0 to 6 hold 742 flops each (741 and 740 in 3.0), with the eight load
+flags of the read registers among them.
 
 Sample ingest
 ~~~~~~~~~~~~~
