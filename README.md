@@ -287,11 +287,12 @@ with the floorplan check, equivalence with that copy and the early check),
 then the proof of its gated copy against CI's speed-grade netlist. The three
 derived levels run side by side, each on cores of its own (`make ci-levels`:
 cores 0 to 4, 5 to 9 and 10 to 14).
-From a clean clone with an empty home folder it took 13 min 59 s at commit
-a2184c0 (exit 0), with the sign-off of fast-lp-3 running beside it for its
-first minutes; the speed grade's part alone took 17 min 1 s at commit 7db8adb
-and 20 min 2 s at 73c36eb on cores 0 to 7, when the levels ran one after the
-other.
+From a clean clone with an empty home folder it took 18 min 1 s at commit
+2001b59 on an otherwise idle machine and 13 min 59 s at commit a2184c0, with
+the sign-off of fast-lp-3 ending beside it, exit 0 both times (commits after
+2001b59 change documents only); with four levels run one after the other on
+cores 0 to 7 it had taken 17 min 1 s at commit 7db8adb and 20 min 2 s at
+73c36eb.
 
 Other targets:
 
