@@ -106,7 +106,7 @@ lp-5 (lever 3). ``repair_timing -recover_power 100`` after lp-3's routed repair
 the change back in full; the layout is lp-3's with its nets routed once more
 (DEF md5 a6afd489). The flow's own power recovery at global route
 (``RECOVER_POWER``) stopped on a power report that named no corner in the
-two-corner session (STA-0103). Lever 3 gives nothing here.
+two-corner session. Lever 3 gives nothing here.
 
 Power estimate
 --------------
