@@ -31,6 +31,15 @@ link_design
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Keep the revision field, where the design has one: both tie cells of every
+# bit and the bit's net into the register read multiplexer, so that the
+# constant is not folded into the multiplexer
+set revision_cells [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_tie*" *u_revision*]
+if {[llength $revision_cells] > 0} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets -quiet -hierarchical *u_revision*]
+}
+
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build and write the netlist
