@@ -48,7 +48,10 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check \
   fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp power-split power-estimate \
   fast-lp-power-sources fast-lp-views fast-lp-views-check fast-lp-checks fast-lp-signoff-run fast-lp-pictures \
-  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels
+  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels \
+  spare-source spare-synth spare spare-bench spare-metal1-source spare-metal1-bench spare-power-sources \
+  spare-views spare-views-check spare-check spare-checks spare-signoff-run spare-pictures spare-crosstalk \
+  spare-ci spare-ci-steps
 
 all: place timing
 
@@ -301,12 +304,15 @@ ci-flow: synth floorplan
 	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory ci-checks
 
+# Check the floorplan with the layout constraints that the level's flow reads
+# and the sign-off's constraints of each mode
 ci-checks:
-	@for sdc in flow $(MODES); do \
-	  echo "Checking the floorplan with $(SDC_DIR)/$$sdc.sdc"; \
-	  CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_SDC=$(SDC_DIR)/$$sdc.sdc \
-	    $(PNR_CMD) scripts/flow_check.tcl > $(REPORTS)/check_$$sdc.rpt 2>&1; \
-	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$sdc.rpt; \
+	@for sdc in $(FLOW_SDC) $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc); do \
+	  name=$$(basename $$sdc .sdc); \
+	  echo "Checking the floorplan with $$sdc"; \
+	  CHECK_ODB=$(RESULTS)/2_floorplan.odb CHECK_SDC=$$sdc \
+	    $(PNR_CMD) scripts/flow_check.tcl > $(REPORTS)/check_$$name.rpt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|flow check)' $(REPORTS)/check_$$name.rpt; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 	$(MAKE) --no-print-directory chain-check CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -750,6 +756,148 @@ fast-lp-ci-steps:
 	$(LP) equivalence EQUIV_DIR=build/flow/equivalence-fast-lp
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_fast_lp.toml \
 	  EARLY_DEF=$(LP_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast-lp
+
+# Spare-cell base of the low-power speed grade, release 3.2: the patched copy
+# of release 3.1 with the revision field (eco/spare), laid out again in the
+# compact outline with spare-cell clusters placed at the end of the floorplan
+SPARE_DIR := build/spare
+SPARE_SOURCE := $(SPARE_DIR)/source
+SPARE_VARIANT ?= spare
+SPARE_PATCHES = $(sort $(wildcard eco/spare/*.patch))
+SPARE_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/$(SPARE_VARIANT)
+SPARE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/cubeb_trk/$(SPARE_VARIANT)
+SPARE_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/cubeb_trk/$(SPARE_VARIANT)
+SPARE = $(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) FLOW_CONFIG=flow/spare.mk SDC_DIR=$(FAST_SDC_DIR) \
+  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(SPARE_DIR)/design.json)"
+spare-source: fast-lp-source
+	rm -rf $(SPARE_SOURCE)
+	mkdir -p $(SPARE_DIR)
+	cp -r $(LP_SOURCE) $(SPARE_SOURCE)
+	@for patch in $(SPARE_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(SPARE_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(SPARE_SOURCE) --flow-config flow/spare.mk --flow-sdc $(LP_SDC) \
+	  --core-period 7.636 > $(SPARE_DIR)/design.json
+
+spare-synth: spare-source
+	$(SPARE) synth
+
+# Lay out the base from its netlist to the GDS, each stage saving its
+# database; SPARE_STAGES restarts from a later stage
+SPARE_STAGES ?= floorplan place cts grt route route-repair finish
+spare:
+	$(SPARE) $(SPARE_STAGES)
+
+# Write the feed points of the base's static drop check from its routed DEF,
+# under the chip straps' assumption of release 1.0
+spare-power-sources:
+	python3 scripts/power_sources.py $(SPARE_RESULTS)/6_final.def signoff/spare_power_sources.toml
+
+# Write the base's hand-off views into a folder of their own
+SPARE_VIEW_DIR := $(PROJECT)/build/views-spare
+spare-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SPARE_VARIANT) SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(SPARE_VIEW_DIR)
+
+# Check its views as a chip would read them, and compare their port timing
+# with the flat block on its sign-off parasitics
+SPARE_SIGNOFF_OUT := build/signoff/spare
+spare-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_VARIANT=$(SPARE_VARIANT) SDC_DIR=$(FAST_SDC_DIR) VIEW_DIR=$(SPARE_VIEW_DIR) \
+	  VIEWS_CHECK_DIR=$(PROJECT)/build/views-check-spare SIGNOFF_PARASITICS=$(PROJECT)/$(SPARE_SIGNOFF_OUT)/parasitics \
+	  VIEWS_COMPARE_ARGS="--core-period 7.636"
+
+# Check the spare-cell clusters and the revision field of a layout: the
+# clusters, their cells and spread on a placement or later DEF, and each
+# revision bit's one connection on the netlist and every stage's DEF
+SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/3_3_place_gp.def
+SPARE_CHECK_ARGS ?=
+REVISION ?= 0x01
+REVISION_FILES ?= $(SPARE_RESULTS)/1_2_yosys.v $(wildcard $(addprefix $(SPARE_RESULTS)/,2_floorplan.def 3_3_place_gp.def \
+  3_place.def 4_cts.def 5_1_grt.def 6_final.def 6_final.v))
+spare-check:
+	python3 scripts/spare_check.py $(SPARE_CHECK_DEF) $(SPARE_CHECK_ARGS)
+	@for file in $(REVISION_FILES); do \
+	  python3 scripts/revision_check.py $$file --revision $(REVISION) || exit 1; \
+	done
+
+# Run the project's own checks on the base's layout: the floorplan with pin
+# sides and order against the released DEF of release 1.0, the spares and the
+# revision field, chains at 3.1's lengths, the four-state reset run, the scan
+# shift and the reset pin widths on its sign-off parasitics
+SPARE_CHAIN_LENGTHS ?= $(LP_CHAIN_LENGTHS)
+spare-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/spare.mk CHECK_DEF=$(SPARE_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(LP_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_VARIANT) CHECK_ODB=$(SPARE_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare FOURSTATE_RTL=$(PROJECT)/$(SPARE_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(SPARE_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-spare || status=1; \
+	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(SPARE_RESULTS)/6_final.v \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(SPARE_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-spare \
+	  RESET_WIDTH_ARGS="--core-period 7.636" || status=1; \
+	exit $$status
+
+# Run its sign-off; pass --record or --release in SPARE_SIGNOFF_ARGS
+SPARE_SIGNOFF_ARGS ?=
+spare-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_spare.toml -j $(THREADS) --out $(SPARE_SIGNOFF_OUT) $(SPARE_SIGNOFF_ARGS)
+
+# Draw its routed layout and the congestion map of its global route
+spare-pictures: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/5_1_grt.def
+	PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_FILE=runs/spare.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
+	  > $(SPARE_LOGS)/routed_picture.log 2>&1
+	PICTURE_DEF=$(SPARE_RESULTS)/5_1_grt.def PICTURE_FILE=runs/spare-congestion.png MIN_ROUTING_LAYER=Metal1 \
+	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(SPARE_LOGS)/congestion_picture.log 2>&1
+
+# Time it with and without the router's crosstalk, on its sign-off
+# parasitics and the speed grade's constraints
+spare-crosstalk:
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_SIGNOFF_OUT)/parasitics
+
+# Lay it out through global placement and check it, with its spares and
+# revision field, prove its netlist against its RTL and run the early
+# sign-off check on it, for CI. It works in a variant of its own, which leaves
+# a routed layout alone.
+spare-ci: spare-source
+	$(MAKE) --no-print-directory spare-ci-steps SPARE_VARIANT=spare-ci
+
+spare-ci-steps:
+	$(SPARE) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
+	$(MAKE) --no-print-directory spare-check
+	$(SPARE) equivalence EQUIV_DIR=build/flow/equivalence-spare
+	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_spare.toml \
+	  EARLY_DEF=$(SPARE_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-spare
+
+# Lock, design, testbench, coverage and mutants of the base's copy
+spare-bench: spare-source
+	signoff run signoff/cubeb_trk_spare.toml --only lock,design,bench,coverage,mutants --out build/signoff/spare-bench
+
+# Metal-only ECO 1 on the base, release 3.2: its patches (eco/spare-metal1)
+# apply to a copy of the base's copy, which synthesis takes for the sign-off's
+# equivalence check; the layout is a script on the base's routed database
+SPARE_METAL1_DIR := build/spare_metal1
+SPARE_METAL1_SOURCE := $(SPARE_METAL1_DIR)/source
+SPARE_METAL1_PATCHES = $(sort $(wildcard eco/spare-metal1/*.patch))
+spare-metal1-source: spare-source
+	rm -rf $(SPARE_METAL1_SOURCE)
+	mkdir -p $(SPARE_METAL1_DIR)
+	cp -r $(SPARE_SOURCE) $(SPARE_METAL1_SOURCE)
+	@for patch in $(SPARE_METAL1_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(SPARE_METAL1_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(SPARE_METAL1_SOURCE) --flow-config flow/spare.mk --flow-sdc $(LP_SDC) \
+	  --core-period 7.636 > $(SPARE_METAL1_DIR)/design.json
+
+spare-metal1-bench: spare-metal1-source
+	signoff run signoff/cubeb_trk_spare_metal1.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/spare-metal1-bench
 
 # Split a layout's sign-off power by group and unit: the power check alone on
 # the layout (POWER_CONFIG into POWER_RUN), the clock groups of its database,

@@ -45,6 +45,9 @@ set domains [dict create core_clk {} host_clk {}]
 set sources [dict create]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+
+    # Leave spare flops off the chains
+    if {[string match spare_* [$inst getName]]} continue
     set clock_net [pin_net $inst CLK]
     set key [$clock_net getName]
     if {![dict exists $sources $key]} { dict set sources $key [clock_source $clock_net] }

@@ -125,12 +125,17 @@ for {set index 0} {$index < 8} {incr index} {
 
 # Check that every scan flop is on a chain
 set missing 0
+set spares_on_chain 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $on_chain [$inst getName]]} { incr spares_on_chain }
+    } elseif {![dict exists $on_chain [$inst getName]]} {
         incr missing
     }
 }
 verdict [expr {$missing == 0}] "every scan flop on a chain ($missing left out)"
+verdict [expr {$spares_on_chain == 0}] "no spare flop on a chain ($spares_on_chain found)"
 
 # Check that every flop is a scan flop, since synthesis maps to plain flops and
 # only the layout swaps them, so a flop added later can miss the swap

@@ -1,0 +1,4 @@
+# Cubeb-TRK spare-cell base after global placement
+
+source $::env(PROJECT_DIR)/flow/stitch.tcl
+source $::env(PROJECT_DIR)/flow/revision_place.tcl
