@@ -51,7 +51,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels \
   spare-source spare-synth spare spare-bench spare-metal1-source spare-metal1-bench spare-power-sources \
   spare-views spare-views-check spare-check spare-checks spare-signoff-run spare-pictures spare-crosstalk \
-  spare-ci spare-ci-steps
+  spare-ci spare-ci-steps spare-keep spare-tests
 
 all: place timing
 
@@ -813,13 +813,25 @@ spare-views-check:
 SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/3_3_place_gp.def
 SPARE_CHECK_ARGS ?=
 REVISION ?= 0x01
-REVISION_FILES ?= $(SPARE_RESULTS)/1_2_yosys.v $(wildcard $(addprefix $(SPARE_RESULTS)/,2_floorplan.def 3_3_place_gp.def \
-  3_place.def 4_cts.def 5_1_grt.def 6_final.def 6_final.v))
+REVISION_RESULTS ?= $(SPARE_RESULTS)
+REVISION_STAGES ?= 1_2_yosys.v 2_floorplan.def 3_3_place_gp.def 3_place.def 4_cts.def 5_1_grt.def 6_final.def 6_final.v
 spare-check:
 	python3 scripts/spare_check.py $(SPARE_CHECK_DEF) $(SPARE_CHECK_ARGS)
-	@for file in $(REVISION_FILES); do \
-	  python3 scripts/revision_check.py $$file --revision $(REVISION) || exit 1; \
+	@for stage in $(REVISION_STAGES); do \
+	  python3 scripts/revision_check.py $(REVISION_RESULTS)/$$stage --revision $(REVISION) || exit 1; \
 	done
+
+# Check the base's spares and revision cells are kept in its database
+SPARE_KEEP_ODB ?= $(SPARE_RESULTS)/6_final.odb
+spare-keep:
+	CHECK_ODB=$(SPARE_KEEP_ODB) $(PNR_CMD) scripts/keep_check.tcl > $(SPARE_REPORTS)/keep_check.rpt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|keep check)' $(SPARE_REPORTS)/keep_check.rpt; exit $$status
+
+# Run the checks of the spares and revision field on bad inputs, which they
+# must fail, and on the base's layout
+spare-tests:
+	bash tests/spare/run.sh
+	PNR="$(PNR_CMD)" bash tests/spare/keep.sh
 
 # Run the project's own checks on the base's layout: the floorplan with pin
 # sides and order against the released DEF of release 1.0, the spares and the
@@ -831,6 +843,7 @@ spare-checks:
 	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/spare.mk CHECK_DEF=$(SPARE_RESULTS)/6_final.def \
 	  CHECK_ARGS="--layout compact --pin-order $(LP_PIN_REFERENCE)" || status=1; \
 	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory spare-keep || status=1; \
 	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_VARIANT) CHECK_ODB=$(SPARE_RESULTS)/6_final.odb \
 	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_RESULTS)/6_final.v \
@@ -869,7 +882,8 @@ spare-ci: spare-source
 
 spare-ci-steps:
 	$(SPARE) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
-	$(MAKE) --no-print-directory spare-check
+	$(MAKE) --no-print-directory spare-check REVISION_STAGES="1_2_yosys.v 2_floorplan.def 3_3_place_gp.def"
+	$(MAKE) --no-print-directory spare-keep SPARE_KEEP_ODB=$(SPARE_RESULTS)/3_3_place_gp.odb
 	$(SPARE) equivalence EQUIV_DIR=build/flow/equivalence-spare
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_spare.toml \
 	  EARLY_DEF=$(SPARE_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-spare

@@ -193,10 +193,9 @@ proc place_cluster {index area} {
 
 # Targets: a staggered grid over the logic region, four rows from the south
 # band's edge to below the second memory row, each row's clusters offset by
-# half the spacing from the next. The top row stays clear of the rows along
-# the second row's edge, because in trial spare-1 a cluster there pushed the
-# replay's address logic over the memory, and legalisation then put it in the
-# channel on the far side.
+# half the spacing from the next. The top row stays 30 um clear of the second
+# memory row, along whose edge the replay keeps registers that face the
+# memory.
 set logic_bottom [expr {$surface_top + $halo}]
 set logic_top [expr {$second_y - $halo}]
 set grid_bottom [expr {$surface_top + $band + $cluster_height / 2}]

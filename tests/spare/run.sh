@@ -1,0 +1,202 @@
+#!/usr/bin/env bash
+# Spare-cell and revision check tests
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+results=${RESULTS:-$root/build/flow/results/ihp-sg13g2/cubeb_trk/spare}
+build=${BUILD_DIR:-$root/build/spare-check-tests}
+revision=${REVISION:-0x01}
+netlist=$results/1_2_yosys.v
+mkdir -p "$build"
+passed=0
+failed=0
+
+# Take the newest stage of the layout unless DEF names one
+def=${DEF:-}
+if [ -z "$def" ]; then
+  for stage in 6_final 5_1_grt 4_cts 3_place 3_3_place_gp 2_floorplan; do
+    if [ -f "$results/$stage.def" ]; then
+      def=$results/$stage.def
+      break
+    fi
+  done
+fi
+if [ -z "$def" ] || [ ! -f "$def" ] || [ ! -f "$netlist" ]; then
+  echo "spare: FAIL no netlist or layout under $results"
+  echo "spare: 0 passed, 1 failed"
+  exit 1
+fi
+stage_args=()
+case "$def" in
+  */2_floorplan.def) stage_args=(--floorplan) ;;
+esac
+echo "spare: netlist $netlist"
+echo "spare: layout $def ${stage_args[*]}"
+
+revision_check() { python3 "$root/scripts/revision_check.py" "$@"; }
+spare_check() { python3 "$root/scripts/spare_check.py" "$@"; }
+
+# Require a pass, with the given line in the log
+expect_pass() {
+  local name=$1 line=$2
+  shift 2
+  echo "spare: $name"
+  if "$@" > "$build/$name.log" 2>&1 && grep -qE "$line" "$build/$name.log"; then
+    grep -E "$line" "$build/$name.log" | sed 's/^/    /'
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    tail -n 20 "$build/$name.log" | sed 's/^/    /'
+    echo "FAIL $name: expected to pass"
+    failed=$((failed + 1))
+  fi
+}
+
+# Require exit status 1 and every given line, which a crash never prints
+expect_fail() {
+  local name=$1
+  shift
+  local lines=()
+  while [ "$1" != "--" ]; do
+    lines+=("$1")
+    shift
+  done
+  shift
+  echo "spare: $name"
+  "$@" > "$build/$name.log" 2>&1
+  local status=$? missing=0
+  for line in "${lines[@]}"; do
+    grep -qE "$line" "$build/$name.log" || { echo "    no line matching: $line"; missing=1; }
+  done
+  grep "^FAIL" "$build/$name.log" | sed 's/^/    /'
+  if [ "$status" -eq 1 ] && [ "$missing" -eq 0 ]; then
+    echo "PASS $name: failed as it must"
+    passed=$((passed + 1))
+  else
+    tail -n 5 "$build/$name.log" | sed 's/^/    /'
+    echo "FAIL $name: exit status $status, expected 1 with the lines above"
+    failed=$((failed + 1))
+  fi
+}
+
+# Require some lines and none of others, whatever the exit status, for a
+# check whose other parts may fail on the real layout
+expect_lines() {
+  local name=$1 forbidden=$2
+  shift 2
+  local lines=()
+  while [ "$1" != "--" ]; do
+    lines+=("$1")
+    shift
+  done
+  shift
+  echo "spare: $name"
+  "$@" > "$build/$name.log" 2>&1
+  local status=$? missing=0
+  for line in "${lines[@]}"; do
+    if grep -qE "$line" "$build/$name.log"; then
+      grep -E "$line" "$build/$name.log" | sed 's/^/    /'
+    else
+      echo "    no line matching: $line"
+      missing=1
+    fi
+  done
+  if grep -E "$forbidden" "$build/$name.log" | sed 's/^/    /' | grep .; then
+    missing=1
+  fi
+  if [ "$status" -le 1 ] && [ "$missing" -eq 0 ] && grep -qE "^spare check: [0-9]+ passed, [0-9]+ failed$" "$build/$name.log"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    tail -n 5 "$build/$name.log" | sed 's/^/    /'
+    echo "FAIL $name: exit status $status, lines as above"
+    failed=$((failed + 1))
+  fi
+}
+
+# Build the bad copies
+make_input() {
+  local kind=$1 source=$2 target=$3
+  if ! python3 "$root/tests/spare/make_inputs.py" "$kind" "$source" "$target" --revision "$revision"; then
+    echo "FAIL building $target"
+    failed=$((failed + 1))
+    rm -f "$target"
+  fi
+}
+echo "spare: building bad inputs in $build"
+make_input fold-netlist "$netlist" "$build/folded.v"
+make_input move-load "$def" "$build/moved_load.def"
+make_input drop-cluster "$def" "$build/dropped_cluster.def"
+make_input untie-spare "$def" "$build/untied_spare.def"
+make_input band "$def" "$build/spare_in_band.def"
+
+# Revision field on the real inputs
+expect_pass revision-netlist "^revision check: 8 bits passed$" revision_check "$netlist" --revision "$revision"
+expect_pass revision-layout "^revision check: 8 bits passed$" revision_check "$def" --revision "$revision"
+
+# Revision field on bad inputs
+wrong=$(printf "0x%02X" $((revision ^ 0x03)))
+expect_fail revision-wrong-value "^FAIL  bit 0:" "^FAIL  bit 1:" "^revision check: 6 bits passed, 2 failed$" \
+  -- revision_check "$netlist" --revision "$wrong"
+expect_fail revision-folded "^FAIL  bit 1: .*drives 0 loads.*folded" "^revision check: 7 bits passed, 1 failed$" \
+  -- revision_check "$build/folded.v" --revision "$revision"
+expect_fail revision-moved-load "^FAIL  bit 1: .*drives 0 loads" "^FAIL  bit 2: .*drives 2 loads" \
+  -- revision_check "$build/moved_load.def" --revision "$revision"
+
+# Spares on the real layout, with the map
+expect_pass spare-layout "^spare check: [0-9]+ passed, 0 failed$" \
+  spare_check "$def" "${stage_args[@]}" --map "$build/spare_map.csv"
+if head -n 1 "$build/spare_map.csv" 2>/dev/null | grep -q "^# generated by scripts/spare_check.py from .*do not edit"; then
+  echo "PASS spare-map: $(($(wc -l < "$build/spare_map.csv") - 2)) spares in $build/spare_map.csv"
+  passed=$((passed + 1))
+else
+  echo "FAIL spare-map: no map or no generated-by line"
+  failed=$((failed + 1))
+fi
+
+# Spares on bad layouts
+if [ ${#stage_args[@]} -eq 0 ]; then
+  spread="^FAIL .* [1-9][0-9]* farther"
+else
+  spread="^skip  spread"
+fi
+expect_fail spare-dropped-cluster "^FAIL .*clusters, indices 0 to [0-9]+, missing [0-9]+" "$spread" \
+  -- spare_check "$build/dropped_cluster.def" "${stage_args[@]}"
+
+# The lost cluster must leave more cells out of reach than the real layout has
+if [ ${#stage_args[@]} -eq 0 ]; then
+  real_over=$(sed -n 's/^.* \([0-9]*\) farther (worst.*/\1/p' "$build/spare-layout.log")
+  dropped_over=$(sed -n 's/^.* \([0-9]*\) farther (worst.*/\1/p' "$build/spare-dropped-cluster.log")
+  if [ -n "$real_over" ] && [ -n "$dropped_over" ] && [ "$dropped_over" -gt "$real_over" ]; then
+    echo "PASS spare-dropped-spread: $dropped_over cells out of reach, $real_over on the real layout"
+    passed=$((passed + 1))
+  else
+    echo "FAIL spare-dropped-spread: ${dropped_over:-no} cells out of reach, ${real_over:-no} on the real layout"
+    failed=$((failed + 1))
+  fi
+fi
+expect_fail spare-untied "^FAIL  spare_3_nand2_0 leaves its ties: A on spare_4_low, not spare_3_low" \
+  "^FAIL  spare_4_tielo leaves its ties: spare_3_nand2_0/A on spare_4_low" \
+  -- spare_check "$build/untied_spare.def" "${stage_args[@]}"
+ties="^FAIL  (spare_|tie connections|every spare named)"
+expect_lines spare-untied-used "$ties" "^info  used spare_3_nand2_0: A on spare_4_low, not spare_3_low" \
+  "^info  used spare_4_tielo: spare_3_nand2_0/A on spare_4_low" "^pass  tie connections .*; 2 spares used" \
+  "^pass  every spare named as used is connected" \
+  -- spare_check "$build/untied_spare.def" "${stage_args[@]}" --used spare_3_nand2_0 spare_4_tielo
+expect_lines spare-untied-eco "$ties" "^info  used spare_3_nand2_0: A on spare_4_low, not spare_3_low" \
+  "^pass  tie connections .*; 2 spares used" \
+  -- spare_check "$build/untied_spare.def" "${stage_args[@]}" --eco
+expect_fail spare-untied-misnamed "^FAIL  spare_3_nand2_0 leaves its ties" "^FAIL  every spare named as used" \
+  -- spare_check "$build/untied_spare.def" "${stage_args[@]}" --used spare_3_nand2_1
+expect_fail spare-in-band "^FAIL  no spare within 40 um .*spare_5_inv_0" \
+  -- spare_check "$build/spare_in_band.def" "${stage_args[@]}"
+
+# Exempted area, printed with the cells it leaves out
+if [ ${#stage_args[@]} -eq 0 ]; then
+  expect_lines spare-exempt "^FAIL  (spare_|tie connections)" "^info  exempt surface_band: x 0.00 to 1758.24, y 202.68 to 242.68" \
+    "^info  exempt surface_band: [1-9][0-9]* cells left out" \
+    -- spare_check "$def" --exempt surface_band=0,202.68,1758.24,242.68
+fi
+
+echo "spare: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
