@@ -860,12 +860,16 @@ SPARE_SIGNOFF_ARGS ?=
 spare-signoff-run:
 	$(PINNED) signoff run signoff/cubeb_trk_spare.toml -j $(THREADS) --out $(SPARE_SIGNOFF_OUT) $(SPARE_SIGNOFF_ARGS)
 
-# Draw its routed layout and the congestion map of its global route
+# Draw its routed layout, the congestion map of its global route and its
+# cells with the spares and revision cells marked
 spare-pictures: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/5_1_grt.def
 	PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_FILE=runs/spare.png PICTURE_ROUTES=1 $(VIEW_CMD) flow/picture.tcl \
 	  > $(SPARE_LOGS)/routed_picture.log 2>&1
 	PICTURE_DEF=$(SPARE_RESULTS)/5_1_grt.def PICTURE_FILE=runs/spare-congestion.png MIN_ROUTING_LAYER=Metal1 \
 	  MAX_ROUTING_LAYER=TopMetal1 $(VIEW_GUI_CMD) flow/congestion_picture.tcl > $(SPARE_LOGS)/congestion_picture.log 2>&1
+
+	PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_FILE=runs/spare-clusters.png PICTURE_HIGHLIGHT="spare_* u_registers.u_revision*" \
+	  $(VIEW_GUI_CMD) flow/eco1_picture.tcl > $(SPARE_LOGS)/clusters_picture.log 2>&1
 
 # Time it with and without the router's crosstalk, on its sign-off
 # parasitics and the speed grade's constraints
