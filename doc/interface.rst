@@ -56,6 +56,14 @@ power on the sign-off's workload (see the integration notes), and its scan
 chains 0 to 6 hold 742 flops each (741 and 740 in 3.0), with the eight load
 flags of the read registers among them.
 
+Release 3.2 has two layouts of the low-power speed grade. The base carries
+spare-cell clusters for metal-only changes and a revision field in ``ID`` bits
+7:0, and behaves at every port as release 3.1 does. ECO 1 on that base changes
+the metal alone and makes two changes of function: ``STATUS.RUNNING`` reads 1
+until the core cycle in which ``DONE`` is set, so that a status read never sees
+both bits at 0 during an update (see Results during an update), and ``ID``
+reads 0xCB7B0C02.
+
 Sample ingest
 ~~~~~~~~~~~~~
 
@@ -140,7 +148,7 @@ bits   value     meaning
 ====== ========= ================================================
 31:16  0xCB7B    Cubeb-TRK tag
 15:8   L         main lanes, 12 (0x0C)
-7:0    0x01      the same in every release so far
+7:0    R         revision, 0x01 up to the base of 3.2, 0x02 in its ECO 1
 ====== ========= ================================================
 
 =================================== ============ ==========================
@@ -151,15 +159,19 @@ release                             ``ID``       read of 0x0015
 2.0, the compact derivative         0xCB7B0C01   ``RESULT_SUM``
 3.0, the speed grade                0xCB7B0C01   ``RESULT_SUM``
 3.1, the low-power speed grade      0xCB7B0C01   ``RESULT_SUM``
+3.2 base, spare cells               0xCB7B0C01   ``RESULT_SUM``
+3.2 ECO 1, status and revision      0xCB7B0C02   ``RESULT_SUM``
 =================================== ============ ==========================
 
 Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, release 2.0 has
 the function of 1.1 on a smaller die, release 3.0 has it on that die at a
 faster core clock, and release 3.1 has it at that clock with less power. All
-five therefore read the same ``ID``. You tell release 1.0 from the later ones
-only by a read of 0x0015, which release 1.0 refuses because the address is not
-listed there, and nothing on the port tells 1.1, 2.0, 3.0 and 3.1 apart. The next release that changes the function will carry a new
-``ID`` value.
+five, and the base of 3.2, therefore read the same ``ID``. You tell release
+1.0 from the later ones only by a read of 0x0015, which release 1.0 refuses
+because the address is not listed there, and nothing on the port tells 1.1,
+2.0, 3.0, 3.1 and the 3.2 base apart. ECO 1 of 3.2 changes the status read, so
+it reads revision 0x02. The revision field is set in metal, and each later
+metal-only change of function will raise it.
 
 Results during an update
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,14 +209,26 @@ register               during an update                                     afte
 ``STATUS.RUNNING``     1                                                    0, from one core
                                                                             cycle before
                                                                             ``DONE`` is set
+                                                                            (3.2 ECO 1: from
+                                                                            the cycle in
+                                                                            which ``DONE``
+                                                                            is set)
 ``STATUS.DONE``        unchanged by the start                               1
 ``STATUS`` edge bits   0                                                    the update's edge
                                                                             bits
 ====================== ==================================================== ===================
 
-Release 1.0 behaves as the table shows without the row of ``RESULT_SUM``. A
-status read can see ``RUNNING`` and ``DONE`` both 0 in the core cycle between
-them, and every result is final by then.
+Release 1.0 behaves as the table shows without the row of ``RESULT_SUM``. Up
+to the base of release 3.2, a status read can see ``RUNNING`` and ``DONE``
+both 0 in the core cycle between them, and every result is final by then. A
+host that polls ``RUNNING`` and then tests ``DONE`` must read ``STATUS`` once
+more before it takes such an update for a refused one. In ECO 1 of release 3.2
+``RUNNING`` reads as ``running`` or the one-cycle ``done`` pulse, so a read in
+the cycle of that pulse sees ``RUNNING`` 1 and ``DONE`` 0, a read one cycle
+later ``RUNNING`` 0 and ``DONE`` 1, and every read from the start taken until
+``DONE`` is cleared sees one of the two set. A stall only stretches the pulse,
+and the start refusal, the code bank check and the stall request still use
+``running`` alone.
 
 ``RESULT_SUM`` exists from release 1.1. It is cleared in the core cycle after
 the start is taken, and the search adds each power as it forms it, so the sum

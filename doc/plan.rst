@@ -803,6 +803,117 @@ tree step buffers wires over 600 um (``CTS_MAX_WIRE_LENGTH``), since a routed
 net is not cut for length and trial fast-lp-2 missed on one such wire; leaves
 stay at 8 sinks within 60 um. The trials are in their own record.
 
+Spare cells and a metal-only ECO (release 3.2)
+----------------------------------------------
+
+Release 3.2 makes the low-power speed grade ready for changes in metal alone,
+and makes the first one. The base ``cubeb_trk_spare`` is release 3.1's function
+(the patched 1.1 copy with ``eco/lp/05`` and ``06``), constraints, outline,
+pins and pin order, floorplan and clock gates, laid out again with spare-cell
+clusters and a revision field. ECO 1 (``cubeb_trk_spare-metal1``) is a script
+on the base's routed database that changes only wires, vias and the
+connections of cells already placed. Releases 1.0 to 3.1 keep their layouts.
+
+Revision field. ``eco/spare/07-revision-rtl.patch`` adds ``cubeb_revision``
+(parameter ``REVISION``, 0x01) to the register file. Each of ``ID`` bits 7:0
+comes from its own pair of ``sg13g2_tiehi`` and ``sg13g2_tielo``: the bit's
+read-multiplexer pin is on one cell of the pair, and the other drives nothing,
+so a change of the bit is a move of that one pin to the other cell. Bits 31:8
+stay constants that synthesis folds. Synthesis keeps the 16 cells and their
+nets, the layout marks them ``dont_touch`` before the tie repair of the
+floorplan, and after global placement each free cell is put on its partner,
+beside the read multiplexer. A count of the cells can't show that a bit was
+not folded into the multiplexer, so ``scripts/revision_check.py`` follows each
+bit on the netlist and on every stage's DEF: the cell of the bit's value
+drives exactly one load, on a cell that no other bit reaches, and the other
+cell drives nothing.
+
+Cluster. Each cluster holds 18 cells in two abutted rows, 40.32 by 7.56 um:
+
+================================================ ===== ==========================
+cells                                            count use
+================================================ ===== ==========================
+``sg13g2_sdfrbpq_1``                             2     a registered fix, a new
+                                                       state bit
+``mux2_1``, ``nand2_1``, ``nor2_1``, ``and2_1``, 11    control fixes, a changed
+``or2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``,       select
+``inv_1`` (2 each of nand2, nor2 and inv)
+``buf_4``                                        1     a long new wire, a hold
+                                                       fix
+``antennanp``                                    1     an antenna on a new wire
+``tielo``, ``tiehi``                             2     the cluster's ties
+``sg13g2_slgcp_1``, in every second cluster      1     a spare flop in a stalled
+                                                       region
+================================================ ===== ==========================
+
+A cluster takes 270 um2 (301 um2 with the clock gate) and ties 37 inputs (40):
+every input is on the cluster's low tie net, except the flops' ``RESET_B``,
+which are on its high net, so the flops' clocks are held low and their resets
+inactive. Outputs are open. A spare flop joins no chain; an ECO that uses one
+must cut it into a nearby chain in metal, and the chain check then takes the
+new lengths. A spare clock gate for a stalled region must take the region's
+``~stall`` in its enable, as the gates of release 3.1 do, or its flop loads in
+a stalled cycle.
+
+Count and spread. A standard cell must lie within 150 um (Manhattan) of a
+cluster, measured from the cell's centre to the nearest edge of the cluster's
+outline; the script places for 140 um. The logic region is 1,738 by 538 um
+(y 212.7 to 750.2). Rows in a 512x64 memory's pin-access band, 40 um from its
+pin edge, take no cluster. The grid has four rows from just above the south
+row's band (centre at y 246.5) to 30 um below the second memory row (y 716.4),
+157 um apart, with 260 um between clusters in a row and each row offset by
+half of that. A cell midway between two rows and two clusters is then
+65 - 20 + 78.3 - 3.8 = 120 um from a cluster's edge, and a cell at the bottom
+of the south band (y 212.7) is at most 110 + 30 = 140 um away. The extra
+clusters are:
+
+* eight over the control logic of ``u_sequencer``, ``u_peak``, ``u_interp``
+  and ``u_registers`` (x 1,040 to 1,511 um), halfway between the grid's;
+* six in the east pocket: four between the code memories (``u_regport``,
+  ``u_registers``) and two in the corner east of the south memory row;
+* nine on the sample channel's centre line (y 1,001.7 um), 193 um apart, in
+  the 20.7 um between the two rows' pin-access bands (review item M2);
+* three that the script adds where its sampling finds a site out of reach:
+  one at the west edge and two in the second row's gap.
+
+That is 53 clusters with 27 clock gates: 981 cells, 15,161 um2, 2.6% of the
+design's 36,911 placed cells and 2.3% of their area, about 2,040 tied inputs
+on 106 tie nets (run spare-3). ``flow/spares.tcl`` places them at the end of
+the floorplan stage, after the grid, as fixed and ``dont_touch`` instances on
+sites that it finds by query, so that global placement spreads around them and
+CI's placement, its checks and the early sign-off check see them (review item
+M3). ``scripts/spare_check.py`` counts the clusters and their cells by type,
+checks their ties, the bands and the spread on every placement, and
+``scripts/keep_check.tcl`` checks that every spare is still fixed and kept.
+
+ECO flow. An ECO starts from the base's routed database in a stage and
+database of its own; the base's is never rewritten. It takes the nearest free
+spare of the needed type by query, cuts only that spare's inputs from its
+cluster's tie net (the other spares of the cluster keep theirs) and connects
+them, moves the changed pins, and for the revision moves each bit's
+multiplexer pin between its tie pair. Only the changed nets are routed, and
+other wires are held. Long new runs stay on Metal2 with jumpers on Metal3, since
+a jumper from Metal3 would need Via3 and Metal4, and an antenna on Metal3 takes
+the cluster's diode. No repair that adds, removes or resizes a cell runs, since
+the only cells an ECO can add are spares. The masks that may change are Metal1
+to Metal3 with Via1 and Via2; ``scripts/gds_masks.py`` compares the base's and
+the ECO's GDS layer by layer and fails on any other.
+
+ECO 1. ``STATUS`` bit 0 reads ``running | done`` through one spare OR gate in
+front of the read multiplexer, and ``ID`` bits 7:0 read 0x02 (``REVISION``),
+the moves of bits 0 and 1. The patches are ``eco/spare-metal1/``: the RTL, and
+the bench's status test and ``ID``. The starting figure for its timing is the
+base's routed slack, with crosstalk, through the pins that it changes (review
+item M7).
+
+Targets. The base holds every limit of 3.1, with power at most 11.5 mW on the
+sign-off's workload (3.1: 10.874 mW), because spares with tied inputs add only
+leakage. The crosstalk floor of zero, the reset widths, and the floorplan,
+chain and scan checks stay acceptance figures. ECO 1 meets the same limits,
+with ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+at 0 and a ``[frozen]`` table that holds the ports, pins, pin order, outline,
+placement, the base layers, and Metal4, Metal5, TopMetal1 with their vias.
+
 Timing budget
 -------------
 
