@@ -829,9 +829,12 @@ spare-keep:
 
 # Run the checks of the spares and revision field on bad inputs, which they
 # must fail, and on the base's layout
+SPARE_TEST_ODB ?= $(SPARE_RESULTS)/6_final.odb
+SPARE_TEST_DEF ?= $(SPARE_RESULTS)/6_final.def
+SPARE_TEST_BUILD ?= build/spare-check-tests
 spare-tests:
-	bash tests/spare/run.sh
-	PNR="$(PNR_CMD)" bash tests/spare/keep.sh
+	RESULTS=$(SPARE_RESULTS) DEF=$(SPARE_TEST_DEF) BUILD_DIR=$(PROJECT)/$(SPARE_TEST_BUILD) bash tests/spare/run.sh
+	PNR="$(PNR_CMD)" ODB=$(SPARE_TEST_ODB) BUILD_DIR=$(SPARE_TEST_BUILD) bash tests/spare/keep.sh
 
 # Run the project's own checks on the base's layout: the floorplan with pin
 # sides and order against the released DEF of release 1.0, the spares and the
@@ -888,6 +891,8 @@ spare-ci-steps:
 	$(SPARE) ci-flow CHECK_FLOORPLAN_ARGS="--layout compact --pin-order flow/pin_order.txt"
 	$(MAKE) --no-print-directory spare-check REVISION_STAGES="1_2_yosys.v 2_floorplan.def 3_3_place_gp.def"
 	$(MAKE) --no-print-directory spare-keep SPARE_KEEP_ODB=$(SPARE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory spare-tests SPARE_TEST_ODB=$(SPARE_RESULTS)/3_3_place_gp.odb \
+	  SPARE_TEST_DEF=$(SPARE_RESULTS)/3_3_place_gp.def SPARE_TEST_BUILD=build/spare-check-tests-ci
 	$(SPARE) equivalence EQUIV_DIR=build/flow/equivalence-spare
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_spare.toml \
 	  EARLY_DEF=$(SPARE_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-spare
@@ -951,22 +956,26 @@ power-estimate:
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels
 
 # The derived levels' CI steps side by side, each on cores of its own: the
-# compact derivative, the speed grade and the low-power speed grade through
-# global placement with their checks, then the gated copy's proof against
-# the speed grade's netlist of CI
+# compact derivative, the speed grade, the low-power speed grade and the
+# spare-cell base through global placement with their checks, then the gated
+# copy's proof against the speed grade's netlist of CI
 CI_LOGS := build/ci-levels
-ci-levels: eco1-source
+CI_LEVELS := compact fast fast-lp spare
+CI_SOURCES := -o eco1-source -o fast-lp-source -o spare-source
+ci-levels: spare-source
 	mkdir -p $(CI_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -o eco1-source compact-ci CPUS=0-4 > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory -o eco1-source fast-ci CPUS=5-9 > $(CI_LOGS)/fast.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory -o eco1-source fast-lp-ci CPUS=10-14 > $(CI_LOGS)/fast-lp.log 2>&1 & lp=$$!; \
+	$(MAKE) --no-print-directory $(CI_SOURCES) compact-ci CPUS=0-3 > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory $(CI_SOURCES) fast-ci CPUS=4-7 > $(CI_LOGS)/fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory $(CI_SOURCES) fast-lp-ci CPUS=8-11 > $(CI_LOGS)/fast-lp.log 2>&1 & lp=$$!; \
+	$(MAKE) --no-print-directory $(CI_SOURCES) spare-ci CPUS=12-14 > $(CI_LOGS)/spare.log 2>&1 & spare=$$!; \
 	wait $$compact || { echo "FAIL  make compact-ci"; status=1; }; \
 	wait $$fast || { echo "FAIL  make fast-ci"; status=1; }; \
 	wait $$lp || { echo "FAIL  make fast-lp-ci"; status=1; }; \
-	for level in compact fast fast-lp; do echo "== make $$level-ci"; cat $(CI_LOGS)/$$level.log; done; \
+	wait $$spare || { echo "FAIL  make spare-ci"; status=1; }; \
+	for level in $(CI_LEVELS); do echo "== make $$level-ci"; cat $(CI_LOGS)/$$level.log; done; \
 	[ $$status -eq 0 ] || exit 1; \
-	$(MAKE) --no-print-directory -o eco1-source -o fast-lp-source fast-lp-gated-proof FAST_VARIANT=fast-ci
+	$(MAKE) --no-print-directory $(CI_SOURCES) fast-lp-gated-proof FAST_VARIANT=fast-ci
 
 # Time both stages of the twiddle multiply at the slow corner with OCV, on the
 # synthesised netlist or, with TWIDDLE_ODB and TWIDDLE_WIRES=placement, a placement
