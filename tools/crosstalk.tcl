@@ -239,6 +239,29 @@ foreach memory {u_sample_ram0 u_sample_ram1 u_sample_ram2 u_sample_ram3 u_surfac
     }
 }
 
+# Time the paths through the pins that XTALK_THROUGH names, without and with
+# crosstalk; a pin on a tie cell's net has no path
+if {[info exists ::env(XTALK_THROUGH)]} {
+    foreach name $::env(XTALK_THROUGH) {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { error "found [llength $pin] pins named $name" }
+        set through {}
+        foreach terms {0 1} {
+            set_signoff_parts -crosstalk_terms $terms
+            set path [lindex [find_timing_paths -path_delay $side -through $pin] 0]
+            lappend through [expr {$path eq "" ? "none" : [ns [$path slack]]}]
+            lappend through [expr {$path eq "" ? "" : [name [get_property $path startpoint]]}]
+        }
+        set_signoff_parts -crosstalk_terms 1
+        lassign $through without_slack start with_slack
+        if {$without_slack eq "none" || $with_slack eq "none"} {
+            puts "THROUGH $mode $corner $check $name no path (constant)"
+        } else {
+            puts "THROUGH $mode $corner $check $name without $without_slack with $with_slack (from $start)"
+        }
+    }
+}
+
 # Report the worst path of each setting
 set_signoff_parts -crosstalk_terms 0
 report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 4 > $stem.without.rpt

@@ -28,6 +28,7 @@ tool-versions:
 
 # Settings of the place-and-route tool itself, sourced by the layout scripts
 export PNR_SETUP_TCL := $(CURDIR)/tools/laypnr_setup.tcl
+export PNR_ECO_TCL := $(CURDIR)/tools/laypnr_eco.tcl
 
 # Crosstalk settings of the repair on the routed design
 export PNR_CROSSTALK_TCL := $(CURDIR)/tools/laypnr_crosstalk.tcl
@@ -50,10 +51,10 @@ crosstalk:
 	  for corner in slow fast; do \
 	    echo "Timing crosstalk of $$mode at the $$corner corner"; \
 	    XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_DIR=$(XTALK_DIR) XTALK_ODB=$(XTALK_ODB) \
-	      XTALK_SPEF_DIR=$(XTALK_SPEF_DIR) taskset -c $(XTALK_CPUS) $(PNR_CMD) -threads 4 \
+	      XTALK_SPEF_DIR=$(XTALK_SPEF_DIR) XTALK_THROUGH="$(XTALK_THROUGH)" taskset -c $(XTALK_CPUS) $(PNR_CMD) -threads 4 \
 	      tools/crosstalk.tcl > $(XTALK_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { echo "FAIL  crosstalk of $$mode at the $$corner corner"; tail -3 $(XTALK_DIR)/$${mode}_$$corner.log; status=1; continue; }; \
-	    grep -E '^(XTALK|SQUARERS|REGREAD|READ)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
+	    grep -E '^(XTALK|SQUARERS|REGREAD|READ|THROUGH)' $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	    awk '/^XTALK/ && $$10 < 0 { print "FAIL  slack with crosstalk " $$10 " ns"; bad = 1 } END { exit bad }' \
 	      $(XTALK_DIR)/$${mode}_$$corner.log || status=1; \
 	  done; \
