@@ -757,6 +757,8 @@ fast-lp-ci-steps:
 	$(MAKE) --no-print-directory early EARLY_CONFIG=signoff/cubeb_trk_fast_lp.toml \
 	  EARLY_DEF=$(LP_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast-lp
 
+# Review item P1 in the bench
+
 # Spare-cell base of the low-power speed grade, release 3.2: the patched copy
 # of release 3.1 with the revision field (eco/spare), laid out again in the
 # compact outline with spare-cell clusters placed at the end of the floorplan
@@ -921,6 +923,98 @@ spare-metal1-source: spare-source
 spare-metal1-bench: spare-metal1-source
 	signoff run signoff/cubeb_trk_spare_metal1.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/spare-metal1-bench
+
+# Metal-only ECO 1's layout stage and mask comparison
+include flow/eco_spare_metal1.mk
+
+# Synthesize ECO 1's copy, the netlist that the sign-off proves its RTL by
+spare-metal1-synth: spare-metal1-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=spare_metal1 FLOW_CONFIG=flow/spare.mk SDC_DIR=$(FAST_SDC_DIR) \
+	  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(SPARE_METAL1_DIR)/design.json)" synth
+
+# Write the spare map of the base from its routed DEF: every spare's name,
+# type and place, for the next metal fix
+SPARE_MAP := doc/spare_map.csv
+spare-map: $(SPARE_RESULTS)/6_final.def
+	python3 scripts/spare_check.py $(SPARE_RESULTS)/6_final.def --map $(SPARE_MAP)
+
+# Write ECO 1's hand-off views, check them as a chip reads them and compare
+# their port timing with the flat block on its sign-off parasitics
+SPARE_METAL1_VIEW_DIR := $(PROJECT)/build/views-spare-metal1
+SPARE_METAL1_SIGNOFF_OUT := build/signoff/spare-metal1
+spare-metal1-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SPARE_METAL1_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  VIEW_DIR=$(SPARE_METAL1_VIEW_DIR)
+
+spare-metal1-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_VARIANT=$(SPARE_METAL1_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  VIEW_DIR=$(SPARE_METAL1_VIEW_DIR) VIEWS_CHECK_DIR=$(PROJECT)/build/views-check-spare-metal1 \
+	  SIGNOFF_PARASITICS=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics VIEWS_COMPARE_ARGS="--core-period 7.636"
+
+# Compare the port timing of the base's models with release 3.1's committed
+# models, which take the place of the flat block
+RELEASE_COMPARE_DIR := $(PROJECT)/build/views-compare-31
+spare-views-compare: spare-views-check
+	mkdir -p $(RELEASE_COMPARE_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in $(MODES); do \
+	    echo "Timing the ports of $$mode at the $$corner corner by release 3.1's model"; \
+	    COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.tsv \
+	      COMPARE_MODEL=$(PROJECT)/views-fast-lp/cubeb_trk_$${mode}_$$corner.lib \
+	      COMPARE_TOP=$(RELEASE_COMPARE_DIR)/chip_top_$${mode}_$$corner.v \
+	      $(PINNED) sta -no_splash -exit scripts/views_compare.tcl \
+	      > $(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.log 2>&1 || { tail -3 $(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/views_compare.py --core-period 7.636 --reference $(RELEASE_COMPARE_DIR)/model_*.tsv \
+	  $(PROJECT)/build/views-check-spare/model_*.tsv | tee $(RELEASE_COMPARE_DIR)/compare.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
+# Run the project's own checks on ECO 1's layout, as on the base's, with the
+# revision 0x02 and the used spare allowed off its tie net
+spare-metal1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/spare.mk CHECK_DEF=$(SPARE_METAL1_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(LP_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_METAL1_RESULTS)/6_final.def SPARE_CHECK_ARGS=--eco \
+	  REVISION=0x02 REVISION_RESULTS=$(SPARE_METAL1_RESULTS) REVISION_STAGES="1_2_yosys.v 6_final.def 6_final.v" || status=1; \
+	$(MAKE) --no-print-directory spare-keep SPARE_KEEP_ODB=$(SPARE_METAL1_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_METAL1_VARIANT) CHECK_ODB=$(SPARE_METAL1_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare-metal1 FOURSTATE_RTL=$(PROJECT)/$(SPARE_METAL1_SOURCE)/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-spare-metal1 || status=1; \
+	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-spare-metal1 \
+	  RESET_WIDTH_ARGS="--core-period 7.636" || status=1; \
+	$(MAKE) --no-print-directory spare-metal1-masks || status=1; \
+	exit $$status
+
+# Run its sign-off; pass --record or --release in SPARE_METAL1_SIGNOFF_ARGS
+SPARE_METAL1_SIGNOFF_ARGS ?=
+spare-metal1-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_spare_metal1.toml -j $(THREADS) --out $(SPARE_METAL1_SIGNOFF_OUT) \
+	  $(SPARE_METAL1_SIGNOFF_ARGS)
+
+# Time setup and hold with crosstalk through the pins that ECO 1 moved, on
+# the base and on the ECO, each on its own sign-off parasitics
+SPARE_METAL1_PINS = $(SPARE_METAL1_RESULTS)/eco_pins.txt
+spare-metal1-crosstalk:
+	@test -s $(SPARE_METAL1_PINS) || { echo "FAIL no list of the ECO's pins in $(SPARE_METAL1_PINS)"; exit 1; }
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-through XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_SIGNOFF_OUT)/parasitics \
+	  XTALK_THROUGH="$$(cat $(SPARE_METAL1_PINS))"
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_METAL1_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-metal1 XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics \
+	  XTALK_THROUGH="$$(cat $(SPARE_METAL1_PINS))"
+
+.PHONY: spare-metal1-synth spare-map spare-metal1-views spare-metal1-views-check spare-views-compare \
+  spare-metal1-checks spare-metal1-signoff-run spare-metal1-crosstalk
+
+# ECO 1's status test on the base
 
 # Split a layout's sign-off power by group and unit: the power check alone on
 # the layout (POWER_CONFIG into POWER_RUN), the clock groups of its database,

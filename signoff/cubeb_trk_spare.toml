@@ -71,7 +71,7 @@ from = ["core_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the reset synchronisers are bypassed, so that the tester drives both resets directly and holds them inactive while it shifts and captures"
 
-# Hand-off views, written by make fast-lp-views
+# Hand-off views, written by make spare-views
 [[rebuilt]]
 committed = "views-spare/cubeb_trk*.l[ei][fb]"
 built = "build/views-spare/cubeb_trk*.l[ei][fb]"

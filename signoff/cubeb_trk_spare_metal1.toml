@@ -15,8 +15,8 @@ gds = "build/flow/results/ihp-sg13g2/cubeb_trk/spare_metal1/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/cubeb_trk/spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1"]
-reason = "a metal-only ECO joins a spare OR gate in front of the status read and moves two revision bits between their tie cells, in Metal1 to Metal3 with Via1 and Via2"
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1"]
+reason = "a metal-only ECO joins a spare OR gate in front of the status read and moves two revision bits between their tie cells, in Metal1 to Metal3 with Via1 and Via2, and moves one Via3 drop of the net that leaves the status read pin, which lies under that net's own Metal2 line"
 
 [[goal]]
 figure = "cells_added"
@@ -34,9 +34,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nine nets change in the ECO's report (run spare-metal1-1): seven routed and
+# two that lost their only load; three more allow for nets that the sign-off
+# counts by a pin's moved access alone
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 12
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -99,7 +102,7 @@ from = ["core_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan mode the reset synchronisers are bypassed, so that the tester drives both resets directly and holds them inactive while it shifts and captures"
 
-# Hand-off views, written by make fast-lp-views
+# Hand-off views, written by make spare-metal1-views
 [[rebuilt]]
 committed = "views-spare-metal1/cubeb_trk*.l[ei][fb]"
 built = "build/views-spare-metal1/cubeb_trk*.l[ei][fb]"
