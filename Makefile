@@ -758,6 +758,7 @@ fast-lp-ci-steps:
 	  EARLY_DEF=$(LP_RESULTS)/3_3_place_gp.def EARLY_OUT=build/signoff/early-fast-lp
 
 # Review item P1 in the bench
+include tests/lp/p1.mk
 
 # Spare-cell base of the low-power speed grade, release 3.2: the patched copy
 # of release 3.1 with the revision field (eco/spare), laid out again in the
@@ -1015,6 +1016,7 @@ spare-metal1-crosstalk:
   spare-metal1-checks spare-metal1-signoff-run spare-metal1-crosstalk
 
 # ECO 1's status test on the base
+include tests/spare/status.mk
 
 # Split a layout's sign-off power by group and unit: the power check alone on
 # the layout (POWER_CONFIG into POWER_RUN), the clock groups of its database,
