@@ -41,17 +41,36 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Check that every net is annotated
+# The outputs of unused spare cells and of the idle tie cell of each revision
+# bit are open, so have no parasitics; a used one has a wire and is annotated
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read report_parasitic_annotation"
+}
+set bare 0
+set open_spares 0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} { set section bare; continue }
+    if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+    set pin [string trim $line]
+    if {$section ne "bare" || $pin eq ""} continue
+    if {[string match spare_* $pin] || [string match {u_registers.u_revision.g_bit*} $pin]} {
+        incr open_spares
+    } else {
+        incr bare
+    }
+}
+if {$bare + $open_spares != $listed} {
+    error "read $bare drivers and $open_spares open spare and tie outputs of the $listed unannotated drivers listed"
 }
 if {$bare || $partial} {
     error "$bare drivers without parasitics and $partial with only some in $spef"
 }
-puts "every driver has parasitics"
+puts "every driver has parasitics, apart from $open_spares open outputs of unused spare and revision tie cells"
 
 proc ns {time} { format %.4f [sta::time_sta_ui $time] }
 proc name {object} { get_full_name $object }

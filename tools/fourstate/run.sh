@@ -42,7 +42,7 @@ write_list() {
   echo "$here/tb_fourstate.sv" >"$list"
   if [ -d "$design" ]; then
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-      "$root/design.json" | sed "s|^rtl/|$design/|" >>"$list"
+      "${DESIGN_JSON:-$root/design.json}" | sed -E "s|^(.*/)?rtl/|$design/|" >>"$list"
   else
     echo "$design" >>"$list"
   fi
