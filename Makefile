@@ -203,10 +203,11 @@ views-check:
 	exit $$status
 
 # Rebuild release 1.0 from the RTL to the GDS, apply ECO 1 to it, lay out the
-# compact derivative, the speed grade and the low-power speed grade, prove the
-# latter's gated copy against the 1.1 RTL, and run the five sign-offs and the
-# project's own checks on the five layouts, with the crosstalk timing of the
-# last three. Every step runs, and any failure fails the target at the end.
+# compact derivative, the speed grade, the low-power speed grade and its
+# spare-cell base, apply the metal-only ECO to the base, prove the low-power
+# grade's gated copy against the 1.1 RTL, and run the seven sign-offs and the
+# project's own checks on the seven layouts, with the crosstalk timing of the
+# last five. Every step runs, and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
@@ -214,10 +215,14 @@ signoff:
 	$(MAKE) --no-print-directory compact-synth compact compact-views
 	$(MAKE) --no-print-directory fast-synth fast fast-views
 	$(MAKE) --no-print-directory fast-lp-synth fast-lp fast-lp-views
+	$(MAKE) --no-print-directory spare-synth spare spare-views spare-map
+	$(MAKE) --no-print-directory spare-metal1-synth spare-metal1 spare-metal1-views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run \
 	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk \
-	  fast-lp-gated-proof fast-lp-signoff-run fast-lp-checks fast-lp-crosstalk; do \
+	  fast-lp-gated-proof fast-lp-signoff-run fast-lp-checks fast-lp-crosstalk \
+	  spare-signoff-run spare-checks spare-views-check spare-metal1-signoff-run spare-metal1-checks \
+	  spare-metal1-views-check spare-metal1-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
@@ -226,6 +231,9 @@ signoff:
 	python3 scripts/signoff_figures.py $(COMPACT_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(FAST_SIGNOFF_OUT)/report.json update_overhead_cycles || status=1; \
 	python3 scripts/signoff_figures.py $(LP_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
+	python3 scripts/signoff_figures.py $(SPARE_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
+	python3 scripts/signoff_figures.py $(SPARE_METAL1_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
+	git diff --exit-code -- $(SPARE_MAP) || { echo "FAIL  the spare map differs from the committed one"; status=1; }; \
 	exit $$status
 
 # Check the floorplan and the scan chains on the final layout, each chain at
@@ -853,7 +861,8 @@ spare-checks:
 	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_VARIANT) CHECK_ODB=$(SPARE_RESULTS)/6_final.odb \
 	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_RESULTS)/6_final.v \
-	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare FOURSTATE_RTL=$(PROJECT)/$(SPARE_SOURCE)/rtl || status=1; \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare FOURSTATE_RTL=$(PROJECT)/$(SPARE_SOURCE)/rtl \
+	  FOURSTATE_DESIGN=$(PROJECT)/$(SPARE_DIR)/design.json || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(SPARE_RESULTS)/6_final.v \
 	  SCAN_SHIFT_BUILD=build/scan_shift-spare || status=1; \
 	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(SPARE_RESULTS)/6_final.v \
@@ -953,9 +962,9 @@ spare-metal1-views-check:
 	  SIGNOFF_PARASITICS=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics VIEWS_COMPARE_ARGS="--core-period 7.636"
 
 # Compare the port timing of the base's models with release 3.1's committed
-# models, which take the place of the flat block
+# models, which take the place of the flat block; run after spare-views-check
 RELEASE_COMPARE_DIR := $(PROJECT)/build/views-compare-31
-spare-views-compare: spare-views-check
+spare-views-compare:
 	mkdir -p $(RELEASE_COMPARE_DIR)
 	@status=0; \
 	for corner in slow fast; do \
@@ -963,13 +972,13 @@ spare-views-compare: spare-views-check
 	    echo "Timing the ports of $$mode at the $$corner corner by release 3.1's model"; \
 	    COMPARE_SIDE=model COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_OUT=$(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.tsv \
 	      COMPARE_MODEL=$(PROJECT)/views-fast-lp/cubeb_trk_$${mode}_$$corner.lib \
-	      COMPARE_TOP=$(RELEASE_COMPARE_DIR)/chip_top_$${mode}_$$corner.v \
+	      COMPARE_TOP=$(PROJECT)/build/views-check-spare/chip_top_$${mode}_$$corner.v \
 	      $(PINNED) sta -no_splash -exit scripts/views_compare.tcl \
 	      > $(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.log 2>&1 || { tail -3 $(RELEASE_COMPARE_DIR)/model_$${mode}_$$corner.log; status=1; }; \
 	  done; \
 	done; \
-	python3 scripts/views_compare.py --core-period 7.636 --reference $(RELEASE_COMPARE_DIR)/model_*.tsv \
-	  $(PROJECT)/build/views-check-spare/model_*.tsv | tee $(RELEASE_COMPARE_DIR)/compare.txt; \
+	python3 scripts/views_compare.py --core-period 7.636 $(PROJECT)/build/views-check-spare/model_*.tsv \
+	  --reference $(RELEASE_COMPARE_DIR)/model_*.tsv | tee $(RELEASE_COMPARE_DIR)/compare.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
@@ -985,7 +994,8 @@ spare-metal1-checks:
 	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_METAL1_VARIANT) CHECK_ODB=$(SPARE_METAL1_RESULTS)/6_final.odb \
 	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
-	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare-metal1 FOURSTATE_RTL=$(PROJECT)/$(SPARE_METAL1_SOURCE)/rtl || status=1; \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare-metal1 FOURSTATE_RTL=$(PROJECT)/$(SPARE_METAL1_SOURCE)/rtl \
+	  FOURSTATE_DESIGN=$(PROJECT)/$(SPARE_METAL1_DIR)/design.json || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
 	  SCAN_SHIFT_BUILD=build/scan_shift-spare-metal1 || status=1; \
 	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(SPARE_METAL1_RESULTS)/6_final.v \
@@ -1007,10 +1017,10 @@ spare-metal1-crosstalk:
 	@test -s $(SPARE_METAL1_PINS) || { echo "FAIL no list of the ECO's pins in $(SPARE_METAL1_PINS)"; exit 1; }
 	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
 	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-through XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_SIGNOFF_OUT)/parasitics \
-	  XTALK_THROUGH="$$(cat $(SPARE_METAL1_PINS))"
+	  XTALK_THROUGH="$$(tr '\n' ' ' < $(SPARE_METAL1_PINS))"
 	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_METAL1_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
 	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-metal1 XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics \
-	  XTALK_THROUGH="$$(cat $(SPARE_METAL1_PINS))"
+	  XTALK_THROUGH="$$(tr '\n' ' ' < $(SPARE_METAL1_PINS))"
 
 .PHONY: spare-metal1-synth spare-map spare-metal1-views spare-metal1-views-check spare-views-compare \
   spare-metal1-checks spare-metal1-signoff-run spare-metal1-crosstalk
