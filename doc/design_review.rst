@@ -248,7 +248,7 @@ that the plan counted.
      - Most registers that the first split called ungated (``u_peak``, ``u_interp``, 266 of ``u_sequencer``'s 282, ``u_surface``, ``u_wipeoff``, ``u_replay``, the lanes) sit behind the RTL's stall gates, whose enable ``~stall_*`` is on in every cycle of the workload. A new gate on the free clock with the group's own enable loses the freeze: with ``power_search`` at 1 and a stall requested in cycle t-1, the RTL adds the power once at the end of t+1, the new gate at t and again at t+1, so ``RESULT_SUM`` comes out too large (about 45 double adds per slot search at stall density 30); ``rate_s`` steps twice when a stall meets ``pass_start``. Equivalence against the gated copy can't see it, since both sides carry the gate.
      - serious
      - The split is corrected: the seven stall gates pass every clock of the workload, and 735 of the 1,624 registers with an enable clocked in most cycles take their clock (run power-split-1). Each new gate of a stalled group is on the free clock with the region's ``~stall`` in its enable (``u_sequencer``, ``u_peak``, ``u_interp``, ``u_surface``). The gated copy (``eco/lp/05-clock-gates-rtl.patch`` alone) is proved against the speed grade's synthesised netlist, which the 3.0 sign-off proves equal to the 1.1 RTL: equivalent in 7 s; with the pass steps' gate lacking ``~stall_pass`` (``tests/lp/p1-free-clock-gate.patch``) the proof fails.
-     - ``make fast-lp-gated-proof`` in ``make signoff`` and CI; the locked bench's stall runs (densities 30, 128, 240, 250) with ``RESULT_SUM`` bit-exact on the patched copy (runs fast-lp-bench and the 3.1 sign-off); the sign-off's equivalence and RTL checks against the patched copy
+     - ``make fast-lp-gated-proof`` in ``make signoff`` and CI; the locked bench's stall runs (densities 30, 128, 240, 250) with ``RESULT_SUM`` bit-exact on the patched copy (runs fast-lp-bench and the 3.1 sign-off); the sign-off's equivalence and RTL checks against the patched copy; the bench on the copy with the bad gate, which fails by a mismatch (``make fast-lp-p1-bench``: ``RESULT_SUM`` of groups with stalls read 0x0000a12b, expected 0x0000a422, at stall density 128), and that run passes on 3.1
    * - P2
      - Enable paths timed at placement see ideal clocks, so a gate and its registers are clocked together; a write decode from ``creq_addr`` at +0.4 ns at placement ends at -0.1 to -0.3 ns once the tree clocks the gate 0.5 to 0.7 ns early.
      - minor
@@ -259,3 +259,87 @@ that the plan counted.
      - minor
      - The code read registers go with the 512x64 read registers to lever 4; ``lfsr`` and ``cycle_count`` stay ungated. Measured on 3.0 (run power-split-1): the 16 groups of lever 1 draw 5.73 mW and the read registers 2.07 mW; ``u_regport`` has 91 core registers with an enable (0.48 mW), and its 142 host registers draw 0.28 mW.
      - Power by group and unit of 3.0 and 3.1 from the same sign-off version and workload, in one table (runs/power-split.rst, runs/fast-lp.rst)
+
+Release 3.2
+-----------
+
+The plan for the spare-cell base and its first metal-only ECO was reviewed
+against the requirements, the whole plan, the 3.1 layout and its floorplan
+before the base was laid out; the review ran no flow. It looked at what
+synthesis does to the revision field, at the spread rule in the sample
+channel, at when the spares enter the flow, and at the ECO's layers and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - Synthesis keeps all 16 revision tie cells, since the keep attribute holds the instances, but pushes the constant into the read multiplexer, so no multiplexer pin is left on either cell of a pair. A count by name passes after every stage, the base is signed off, and ECO 1 then finds no pin to move for bits 0 and 1.
+     - serious
+     - A check per bit after synthesis and after every layout stage: one cell of the pair drives exactly one load, a read-multiplexer pin that no other bit uses, and the other cell drives nothing. The eight nets and the 16 cells are ``dont_touch``. ECO 1's layout stage is a script on a database of its own, started from the base's routed database, and it moved bits 0 and 1 before the base's sign-off with the revision field as it is (run spare-metal1-1).
+     - ``scripts/revision_check.py`` on the netlist and every stage's DEF (``make spare-check``, in CI and ``make spare-checks``), seen to fail on a netlist with one bit folded (``make spare-tests``); the ECO's record.
+   * - M2
+     - A capture register on the 100 um sample channel's centre line lies more than 150 um from every cluster, because every row of the channel is in a strip's pin-access band, which the clusters keep clear of.
+     - serious
+     - Nine clusters on the channel's centre line (y 1,001.7 um), 193 um apart, clear of each strip's pin-access band. Global routing of the base had no overflow with them (trial spare-3), so the channel is not exempted.
+     - The spread check on every placement of the base (worst 137.5 um on spare-3's final DEF); the base's global route against fast-lp-3 (runs/spare-trials.rst).
+   * - M3
+     - Spares inserted after global placement are missing from CI's placement, so its count and spread check is skipped or fails, and the early sign-off check measures utilisation without them.
+     - serious
+     - The clusters are placed as FIXED instances at the end of the floorplan stage (``flow/spares.tcl``), so that global placement spreads around them and CI's placement, the floorplan check and the early check see them; ``dont_touch`` keeps them out of the repair.
+     - CI's spare check on the base's global placement (``make spare-ci``); the early sign-off check in the same target.
+   * - M4
+     - The cluster list adds up to 18 cells, not 17, and 40 clusters tie about 1,560 input pins, not 700; a square grid that keeps the 150 um rule needs 48 clusters in the logic region alone.
+     - minor
+     - About 50 clusters on a staggered grid, 18 cells each with a clock gate in every second one. The base has 53 clusters with 27 clock gates, 981 cells and 15,161 um2 (run spare-3).
+     - The spare check's count of clusters and cells by type.
+   * - M5
+     - A long Metal3 run of the ECO with an antenna violation needs a jumper through Via3 and Metal4, which the ECO's frozen layers hold.
+     - minor
+     - Long ECO runs stay on Metal2 with jumpers on Metal3, and a Metal3 violation takes the cluster's spare diode. ECO 1 needed no diode (0 antenna violations).
+     - The sign-off's antenna check on the ECO; the ECO's own antenna count.
+   * - M6
+     - The ECO's configuration ``cubeb_trk_spare-metal1`` is not named after its file.
+     - minor
+     - None: the level-variant form ties the ECO to the base's locked limits, as release 1.1's ``cubeb_trk-eco1`` does, and the lock check accepts it.
+     - The sign-off's lock check on the ECO's configuration.
+   * - M7
+     - The ECO's timing estimate started from 3.1's +0.555 ns, the address decode from ``creq_addr``, while the OR gate sits on the data input from ``running`` and ``done``, on a new layout.
+     - minor
+     - The ECO's timing starts from the base's routed slack, with crosstalk, through the pins that the ECO moves. The ECO's stage lists those pins in ``eco_pins.txt``.
+     - ``make spare-metal1-crosstalk``, which times both layouts through the ECO's pins; the figures are in the ECO's record.
+   * - M8
+     - Spare flops have no clock provision: a spare flop added in a stalled region must take the region's gated clock or a gate with its ``~stall``, or it loads in a stalled cycle (the hazard of P1).
+     - minor
+     - A spare clock gate (``sg13g2_slgcp_1``) in every second cluster.
+     - The spare check's count of clock gates (27 on the base).
+
+Six mutants survive on the base's copy and on ECO 1's, the same as on 3.1's
+patched copy. No bench test was added for them, because by the reading of the
+RTL below none of them changes anything at the ports. These arguments come from
+reading the code alone; no assertion or proof was run to back them.
+
+* ``cubeb_fft.sv`` line 58, the saturation of ``bottom4`` stuck at 0. The
+  rotation there takes ``difference4`` from step 1, which is ``halve(a - b)``
+  of two 16-bit signed values, so it lies between -32,767 and 32,767 and never
+  equals 0x8000. The mutant is unreachable from the ports.
+* ``cubeb_sequencer.sv`` line 179, ``start`` stuck at 0 in the clear of
+  ``rate_index``. Every update's last pass start wraps ``rate_index`` to 0,
+  reset clears it, and a start is refused while ``running`` is set, so it is
+  already 0 at every start. One step is assumed, not traced: that ``posted``
+  comes only after the final pass.
+* ``cubeb_sram_512x64.sv`` line 54, ``~hold`` stuck at 1 (``u_sample_ram3``),
+  and the read registers' load flag stuck at 1 (``u_code_ram1``). The memory
+  changes its read data only on a read, and no read is issued in a held
+  cycle, so the extra loads take the same value and cost power alone. The
+  interface guide states nothing about them that a port can see.
+* ``code_bank`` and ``power_cross`` without a reset. Every reader of
+  ``code_bank`` is qualified by ``running``, and it loads at the edge where
+  ``running`` rises; ``power_cross`` takes ``square_cross``, which has a
+  reset, at the next search clock, and its readers are written by every
+  update before use. Neither is seen at a port.

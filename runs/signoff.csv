@@ -79,3 +79,35 @@ cubeb_trk_fast_lp,synth_cells,29637
 cubeb_trk_fast_lp,timed_endpoints,41324
 cubeb_trk_fast_lp,update_overhead_cycles,567
 cubeb_trk_fast_lp,wire_length_um,1.85212e+06
+cubeb_trk_spare,bench_update_cycles,262711
+cubeb_trk_spare,bench_update_passes,32
+cubeb_trk_spare,cell_area_um2,651241
+cubeb_trk_spare,core_area_um2,2.1418e+06
+cubeb_trk_spare,die_area_um2,2.20652e+06
+cubeb_trk_spare,excepted_endpoints,4518
+cubeb_trk_spare,exceptions,17
+cubeb_trk_spare,hold_slack_ns,0.069485
+cubeb_trk_spare,max_delays_ns,7.636
+cubeb_trk_spare,period_ns,7.636
+cubeb_trk_spare,power_mw,10.9769
+cubeb_trk_spare,setup_slack_ns,0.35459
+cubeb_trk_spare,synth_cells,29528
+cubeb_trk_spare,timed_endpoints,41324
+cubeb_trk_spare,update_overhead_cycles,567
+cubeb_trk_spare,wire_length_um,1.89072e+06
+cubeb_trk_spare-metal1,bench_update_cycles,262711
+cubeb_trk_spare-metal1,bench_update_passes,32
+cubeb_trk_spare-metal1,cell_area_um2,651241
+cubeb_trk_spare-metal1,core_area_um2,2.1418e+06
+cubeb_trk_spare-metal1,die_area_um2,2.20652e+06
+cubeb_trk_spare-metal1,excepted_endpoints,4518
+cubeb_trk_spare-metal1,exceptions,17
+cubeb_trk_spare-metal1,hold_slack_ns,0.069486
+cubeb_trk_spare-metal1,max_delays_ns,7.636
+cubeb_trk_spare-metal1,period_ns,7.636
+cubeb_trk_spare-metal1,power_mw,10.9774
+cubeb_trk_spare-metal1,setup_slack_ns,0.35459
+cubeb_trk_spare-metal1,synth_cells,29719
+cubeb_trk_spare-metal1,timed_endpoints,41324
+cubeb_trk_spare-metal1,update_overhead_cycles,567
+cubeb_trk_spare-metal1,wire_length_um,1.89098e+06
