@@ -27,6 +27,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
+| 3.2 (not yet released) | a spare-cell base of 3.1 with a metal-programmable revision field (`cubeb_trk_spare`), and ECO 1 on it in metal alone: `STATUS.RUNNING` reads `running` or `done`, `ID` 0xCB7B0C02 (`cubeb_trk_spare-metal1`) | `make spare-synth spare`, then `make spare-metal1` on the base's routed database | runs spare-signoff-2 and spare-metal1-signoff-1, SIGNOFF PASS on each; the release run of all seven configurations is not made |
 | 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run release-6, commit 1745445, SIGNOFF PASS on all five configurations |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
@@ -58,6 +59,30 @@ and the power recovery's are [runs/power-split.rst](runs/power-split.rst),
 [runs/fast-lp.rst](runs/fast-lp.rst).
 
 ## Targets and results
+
+Release 3.2 is not released. Its two layouts are signed off one by one: run
+spare-signoff-2 (the base, commit d3d27fc's layout) and run
+spare-metal1-signoff-1 (ECO 1 on it) each gave **SIGNOFF PASS** from the
+sign-off command with every check and the kit's deck of 862 DRC rules, the
+base's power goal met at 10.977 mW against at most 11.5 mW, and ECO 1's goals
+met with 0 cells added, removed, moved or resized. The project's checks pass
+on both (runs/spare.rst, runs/spare-metal1.rst), and the crosstalk floor of
+zero holds on both. Open for 3.2:
+
+* The release run: `make signoff` now builds and signs off seven
+  configurations, but it has not been run from a clean checkout with
+  `--release` on all seven, so 3.2 has no release run and no release commit.
+  CI with the base's level in it was last timed at commit 2cee3c4 and not run
+  again after the ECO's commits.
+* ECO 1 changes Metal4 and Via3 on one net besides Metal1 to Metal3, Via1 and
+  Via2, so its masks are seven, not five (runs/spare-metal1.rst gives the four
+  routing attempts and the cause).
+* Not run on the base's or the ECO's GDS: the stricter antenna deck, the fill
+  trial and the port registers' spread.
+* The base's models move by more than 2% of the period against 3.1's at 92 of
+  1,400 port checks, at most +0.384 ns (`smp_armed`), since the layout is new.
+* Six mutants survive on both copies, listed with their reasons in the design
+  review; no test was added for them.
 
 Release 3.1, the low-power speed grade, is commit 1745445. `make signoff
 SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
@@ -114,24 +139,25 @@ for release 1.0. `signoff/pending` holds one row, under the project's own key
 limits; the derivative's, the speed grade's and the low-power speed grade's
 die goal is in their own locked limits, and so is 3.1's power goal.
 
-| target (requirements) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
-|---| --- |---|---|---|---|
-| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
-| hold at slow and fast, every mode, 50 ps uncertainty | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
-| setup uncertainty 3% of each period | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
-| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
-| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
-| static IR drop 3% per rail | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
-| power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
-| sustained workload: P passes within P x 8,192 + 1,500 cycles | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
-| random stalls leave every result bit-exact | the same | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
-| results bit-exact against the model | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
-| about 32,000 cells | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
-| testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
-| hand-off views at both corners, every mode | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
-| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
+| target (requirements) | 3.2 base (spare-signoff-2) | 3.2 ECO 1 (spare-metal1-signoff-1) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
+|---| --- | --- | --- |---|---|---|---|
+| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.355 ns (func, capture) | +0.355 ns (func, capture) | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| hold at slow and fast, every mode, 50 ps uncertainty | +0.069 ns (fast corner) | +0.069 ns | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
+| setup uncertainty 3% of each period | as 3.0 | as 3.0 | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
+| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | met in the sign-off; port registers' spread not measured | the same | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
+| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.1, the outline, pins and order of 2.0 | the same, frozen | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | DRC with the kit's deck (862 rules) and LVS clean, no antenna violation; stricter deck not run | the same; Metal5, Via4, TopMetal1 and TopVia1 frozen | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
+| static IR drop 3% per rail | 0.072% on VDD, 0.065% on VSS at 11.0 mW | the same | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
+| power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.98 mW (at most 11.5) | 10.98 mW | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
+| sustained workload: P passes within P x 8,192 + 1,500 cycles | 567 over P x 8,192 | the same | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
+| random stalls leave every result bit-exact | the same | the same | the same | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
+| results bit-exact against the model | the same | the same | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
+| about 32,000 cells | 29,528 synthesized and 16 revision tie cells; 36,911 placed design cells and 981 spare cells in 53 clusters | the same cells, one spare OR gate in use | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
+| testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | the same | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | the same | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
+| hand-off views at both corners, every mode | `views-spare/`, within 2% of the flat block at all 1,400 port checks | `views-spare-metal1/`, the same | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
+| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | 0 cells added, removed, moved or resized, 9 nets rerouted (at most 12) | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
+| masks that an ECO changes | -- | Metal1 to Metal4 with Via1 to Via3 (runs/spare-metal1.rst) | -- | -- | -- | -- | -- |
 
 Beyond the sign-off command:
 
@@ -298,6 +324,10 @@ Other targets:
 
 | target | what it does |
 |---|---|
+| `make spare-metal1` | ECO 1 on the base's routed database, in a database of its own; `spare-metal1-masks` compares its GDS with the base's layer by layer, `spare-metal1-masks-test` shows that comparison failing on moved shapes |
+| `make spare-metal1-checks`, `spare-metal1-crosstalk` | the project's checks on ECO 1's layout; setup and hold with crosstalk through the pins that ECO 1 moved, on the base and on the ECO |
+| `make spare-map` | writes the spare map `doc/spare_map.csv` (every spare's cluster, name, type and place) from the base's routed DEF |
+| `make spare-metal1-bench-on-base`, `fast-lp-p1-bench` | ECO 1's status test on the base, where it must fail; the bench on the copy with review row P1's bad gate, where it must fail by a mismatch |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `finish` | one stage of the layout flow, each saving its database; `route-repair` repairs the routed design with crosstalk counted and writes 5_4_route_repair.odb, which `finish` reads |
 | `make timing`, `skew`, `congestion` | slack in every mode, clock arrivals, global-route congestion |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, a Liberty model and an SDC for each mode at slow and fast, netlist, SPEF) |
