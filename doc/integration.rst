@@ -522,3 +522,27 @@ What a chip must do differently from 3.0:
   take 3.0's as the bound for one that keeps every unit busy.
 * Nothing else changes: outline, pins, supply straps, feed points, clock,
   port budgets and the fill and antenna advice are those of 3.0.
+
+Release 3.2, the spare-cell base and ECO 1
+------------------------------------------
+
+The base (``cubeb_trk_spare``) has the function, clock, outline, pins, pin
+order, supply straps and feed points of 3.1, and reads ``ID`` 0xCB7B0C01.
+ECO 1 (``cubeb_trk_spare-metal1``) changes only wires and vias of the base:
+``STATUS.RUNNING`` reads as 1 until the cycle in which ``DONE`` is set, and
+``ID`` reads 0xCB7B0C02. Its masks are Metal1 to Metal4 with Via1 to Via3;
+Metal5 and above are those of the base. Neither is released yet (see the
+README). Use the models in ``views-spare/`` and ``views-spare-metal1/``,
+which differ from 3.1's by up to 0.384 ns at a port (``smp_armed``), because
+the layout is new.
+
+Spare map. ``doc/spare_map.csv`` lists every spare cell of the base: its
+cluster, instance name, cell type, role, lower-left corner and centre in um,
+orientation, and whether ECO 1 uses it. You get it again from the base's
+routed DEF with ``make spare-map``. Each cluster has 18 cells (a clock gate in
+every second one), their inputs tied to the cluster's tie net and their
+outputs open. ECO 1 uses ``spare_30_or2``; its map row still reads ``no``,
+because the map is written from the base. For a spare flop in a stalled
+region, take the region's gated clock or one of the spare clock gates with
+the region's ``~stall`` in its enable, or the flop loads in a stalled cycle.
+For the next metal fix, start from ECO 1's routed database, not the base's.

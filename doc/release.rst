@@ -1,6 +1,20 @@
 Releases
 ========
 
+Release 3.2 (not released)
+--------------------------
+
+Release 3.2 holds two layouts of the low-power speed grade. The base
+``cubeb_trk_spare`` lays out 3.1's function again with 53 spare-cell
+clusters (981 cells) and a revision field in ``ID`` bits 7:0, each bit from its
+own pair of tie cells, and reads ``ID`` 0xCB7B0C01. ECO 1,
+``cubeb_trk_spare-metal1``, is a metal-only change of that base: a spare OR
+gate makes ``STATUS.RUNNING`` read as ``running | done``, so that a read in the
+cycle of the done pulse no longer sees both bits clear, and the revision reads
+0x02. Each layout has SIGNOFF PASS on its own (runs spare-signoff-2 and
+spare-metal1-signoff-1); the release run of all seven configurations has not
+been made, and the open items are listed in the README.
+
 Release 3.1
 -----------
 
