@@ -72,8 +72,10 @@ zero holds on both. Open for 3.2:
 * The release run: `make signoff` now builds and signs off seven
   configurations, but it has not been run from a clean checkout with
   `--release` on all seven, so 3.2 has no release run and no release commit.
-  CI with the base's level in it was last timed at commit 2cee3c4 and not run
-  again after the ECO's commits.
+  CI (`.ci/run`) passed on a clean clone of commit f25f488 with an empty
+  HOME in 7 min 59 s, with the placements of the compact derivative, the speed
+  grade, the low-power speed grade and the base side by side on cores 0-3,
+  4-7, 8-11 and 12-14; ECO 1 is not in CI.
 * ECO 1 changes Metal4 and Via3 on one net besides Metal1 to Metal3, Via1 and
   Via2, so its masks are seven, not five (runs/spare-metal1.rst gives the four
   routing attempts and the cause).
