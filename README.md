@@ -78,11 +78,16 @@ zero holds on both. Open for 3.2:
   4-7, 8-11 and 12-14; ECO 1 is not in CI.
 * ECO 1 changes Metal4 and Via3 on one net besides Metal1 to Metal3, Via1 and
   Via2, so its masks are seven, not five (runs/spare-metal1.rst gives the four
-  routing attempts and the cause).
+  routing attempts and the cause; `signoff/pending` row `eco_masks`).
 * Not run on the base's or the ECO's GDS: the stricter antenna deck, the fill
   trial and the port registers' spread.
 * The base's models move by more than 2% of the period against 3.1's at 92 of
-  1,400 port checks, at most +0.384 ns (`smp_armed`), since the layout is new.
+  1,400 port checks, at most +0.384 ns (`smp_armed`), since the layout is new
+  (`signoff/pending` row `views_release_compare`).
+* The routed base is pictured in [runs/spare.png](runs/spare.png), with its
+  congestion map [runs/spare-congestion.png](runs/spare-congestion.png) and its
+  clusters [runs/spare-clusters.png](runs/spare-clusters.png) (trial spare-3,
+  the layout that spare-signoff-2 signed off); ECO 1 has no picture.
 * Six mutants survive on both copies, listed with their reasons in the design
   review; no test was added for them.
 
@@ -134,8 +139,9 @@ SIGNOFF PASS) for release 3.0, of run
 compact-signoff-2 (commit 47bdce2, layout of compact-2) for release 2.0, of run
 eco1-signoff-1 for release 1.1, whose DEF and figures release-3 reproduced at
 commit 857f73e, and of run signoff-4 (commit 64d2155, reproduced by release-1)
-for release 1.0. `signoff/pending` holds one row, under the project's own key
-`fill_density` (below), which the sign-off command does not judge;
+for release 1.0. `signoff/pending` holds rows under the project's own keys `fill_density`
+(below), `eco_masks` and `views_release_compare` (release 3.2), which the
+sign-off command does not judge;
 `tb/pending` does not exist. The RTL of 1.0 is frozen at commit d95dad3
 (runs/freeze.rst), and the outline sized from it is a goal of the locked
 limits; the derivative's, the speed grade's and the low-power speed grade's
