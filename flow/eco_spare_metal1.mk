@@ -52,4 +52,9 @@ spare-metal1-masks:
 spare-metal1-masks-test:
 	MASKS_ALLOWED=$(SPARE_METAL1_MASKS) $(PINNED) bash tests/spare/masks.sh
 
-.PHONY: spare-metal1 spare-metal1-finish spare-metal1-masks spare-metal1-masks-test
+# Draw the nets on the pins that the ECO moved, with the cells that hold them
+spare-metal1-picture: $(SPARE_METAL1_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_PINS=$(SPARE_METAL1_RESULTS)/eco_pins.txt PICTURE_FILE=runs/spare-metal1.png \
+	  $(VIEW_GUI_CMD) flow/spare_metal1_picture.tcl > $(SPARE_METAL1_LOGS)/picture.log 2>&1
+
+.PHONY: spare-metal1 spare-metal1-finish spare-metal1-masks spare-metal1-masks-test spare-metal1-picture
