@@ -222,7 +222,8 @@ signoff:
 	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk \
 	  fast-lp-gated-proof fast-lp-signoff-run fast-lp-checks fast-lp-crosstalk \
 	  spare-signoff-run spare-checks spare-views-check spare-metal1-signoff-run spare-metal1-checks \
-	  spare-metal1-views-check spare-metal1-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench; do \
+	  spare-metal1-views-check spare-metal1-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench \
+	  spare-code-hold-bench mutant-proofs; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
@@ -1027,6 +1028,8 @@ spare-metal1-crosstalk:
 
 # ECO 1's status test on the base
 include tests/spare/status.mk
+include tests/spare/code_hold.mk
+include tests/formal/formal.mk
 
 # Split a layout's sign-off power by group and unit: the power check alone on
 # the layout (POWER_CONFIG into POWER_RUN), the clock groups of its database,
@@ -1059,7 +1062,7 @@ power-estimate:
 	  $(PINNED) $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) scripts/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1; \
 	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
-ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels spare-code-hold-bench mutant-proofs
 
 # The derived levels' CI steps side by side, each on cores of its own: the
 # compact derivative, the speed grade, the low-power speed grade and the
