@@ -70,16 +70,16 @@ compact-t5a            global route          +0.106    0.000     --        2 (68
 compact-t5b, c         placement, trials     -0.197    -0.557    --        4, 8       --    --
 compact-t6a to c       placement, trials     -6.375    -263.098  --        95 to      --    --
                                                                            23,698
-compact-t7a            routed repair, stops  -0.146 x  -1.31 x   +0.050 x  (1)        0 r   --
-compact-t7b            global route          -0.197    -0.557    --        (12)       --    --
-compact-t7c            routed repair, stops  -0.521 x  -26.54 x  +0.039 x  (3)        0 r   --
+compact-t7a            routed repair, stops  -0.146 x  -1.31 x   +0.050 x  \(1)       0 r   --
+compact-t7b            global route          -0.197    -0.557    --        \(12)      --    --
+compact-t7c            routed repair, stops  -0.521 x  -26.54 x  +0.039 x  \(3)       0 r   --
 crosstalk-t7a          crosstalk, fault      -0.053 x  --        +0.063 x  --         --    --
-compact-1              GDS                   +0.051 x  --        +0.069 x  (1)        0 r   1,581,832
+compact-1              GDS                   +0.051 x  --        +0.069 x  \(1)       0 r   1,581,832
 compact-signoff-1      sign-off, PASS        +0.737    0.000     +0.077    --         0     1,581,832
 crosstalk-compact-1    crosstalk, compact-1  +0.158 x  --        +0.074 x  --         --    --
 reset-width-compact-1  reset pins, fails     --        --        --        --         --    --
 rebuild-check          1.0 rebuilt, same DEF --        --        --        0          0 r   --
-compact-2              GDS, release 2.0      +0.051 x  --        +0.066 x  (0)        0 r   1,583,361
+compact-2              GDS, release 2.0      +0.051 x  --        +0.066 x  \(0)       0 r   1,583,361
 compact-signoff-2      sign-off, PASS        +0.727    0.000     +0.078    --         0     1,583,361
 crosstalk-5            crosstalk, eco1-5     +0.220 x  --        +0.074 x  --         --    --
 crosstalk-compact-2    crosstalk, compact-2  +0.192 x  --        +0.074 x  --         --    --
@@ -87,18 +87,77 @@ reset-width-compact-2  reset pins            --        --        --        --   
 views-compact          compact views         --        --        --        --         --    --
 antenna-compact        stricter deck, 2.0    --        --        --        --         0 a   --
 fill-compact           fill, density, 2.0    --        --        --        --         8 d   --
-release-4              release 2.0, 3 levels  +0.727    0.000     +0.076    0          0     1,583,361
+release-4              release 2.0, 3 levels +0.727    0.000     +0.076    0          0     1,583,361
+fast-1                 GDS, release 3.0      +0.054 x  --        +0.050 x  \(0)       --    1,587,202
+fast-r                 rebuilt, same DEF     --        --        --        --         --    --
+rel20-rebuild          2.0 rebuilt, same DEF +0.192 x  --        +0.074 x  --         --    --
+crosstalk-estimate     estimate for G1       --        --        --        --         --    --
+fast-t2a               global route, trial   +0.239 g  --        --        \(28)      --    --
+fast-t2b               global route, trial   +0.244 g  --        --        \(3)       --    --
+fast-t2c               global route, trial   +0.247 g  --        --        \(1)       --    --
+fast-t2d               global route, trial   +0.238 g  --        --        \(7)       --    --
+fast-t2e               routed repair, stops  -0.523 x  --        --        \(0)       --    --
+fast-signoff-1         sign-off, stopped     --        --        --        --         --    --
+crosstalk-fast-1       crosstalk, fast-1     +0.212 x  --        +0.060 x  --         --    --
+fast-signoff-2         sign-off, PASS        +0.264    0.000     +0.063    --         0     1,587,202
+crosstalk-fast-1b      crosstalk, reads, 3.0 +0.212 x  --        +0.060 x  --         --    --
+crosstalk-compact-2b   crosstalk, reads, 2.0 --        --        --        --         --    --
+reset-width-fast       reset pins, 3.0       --        --        --        --         --    --
+views-fast             fast views            --        --        --        --         --    --
+views-compact-2b       2.0 views again       --        --        --        --         --    --
+antenna-fast           stricter deck, 3.0    --        --        --        --         0 a   --
+fill-fast              fill, density, 3.0    --        --        --        --         9 d   --
+release-5              release 3.0, 4 levels +0.264    0.000     +0.063    --         0     1,587,202
+power-split-1          power split, 3.0      --        --        --        --         --    --
+fast-lp-synth-equiv    equivalence, netlist  --        --        --        --         --    --
+fast-lp-bench          bench, mutants        --        --        --        --         --    --
+fast-lp-1              clock tree, trial     -0.47 t   -113 t    +0.05 t   --         --    --
+fast-lp-2              routed repair, stops  -0.044 x  --        --        \(0)       --    --
+fast-lp-3              GDS, release 3.1      +0.051 x  --        +0.066 x  \(0)       --    1,592,633
+fast-lp-power          power check, 3.1      --        --        --        --         --    --
+fast-lp-4              global route, trial   +0.28 t   --        +0.03 t   (2 edges)  --    --
+fast-lp-5              routed power recovery +0.051 x  --        +0.066 x  \(0)       --    --
+fast-lp-signoff-1      sign-off, PASS        +0.359    0.000     +0.070    --         0     1,592,633
+crosstalk-fast-lp-1    crosstalk, fast-lp-3  +0.312 x  --        +0.068 x  --         --    --
+reset-width-fast-lp    reset pins, 3.1       --        --        --        --         --    --
+views-fast-lp          fast-lp views         --        --        --        --         --    --
+views-fast-2           3.0 views again       --        --        --        --         --    --
+antenna-fast-lp        stricter deck, 3.1    --        --        --        --         0 a   --
+fill-fast-lp           fill, density, 3.1    --        --        --        --         9 d   --
+release-6              release 3.1, 5 levels +0.264    0.000     +0.063    --         0     1,592,633
+spare-1                routed repair, stops  -0.382 x  --        --        \(0)       --    --
+spare-2                routed repair, stops  -0.095 x  --        --        \(0)       --    --
+spare-3                GDS, 3.2 base         +0.105 x  --        +0.053 x  \(0)       --    1,608,110
+spare-signoff-2        sign-off, PASS        +0.355    0.000     +0.069    --         0     1,608,110
+spare-views            views, base           --        --        --        --         --    --
+spare-views-compare    views against 3.1     --        --        --        --         --    --
+spare-metal1, try 1    ECO, neighbours moved --        --        --        --         --    --
+spare-metal1, try 2    ECO, Metal5 changed   --        --        --        --         0 r   --
+spare-metal1, try 3    ECO, new net shorted  --        --        --        --         4 r   --
+spare-metal1-1         ECO 1, 9 nets, kept   --        --        --        --         0 r   1,608,110
+spare-metal1-signoff-1 ECO sign-off, PASS    +0.355    0.000     +0.069    --         0     1,608,110
+spare-metal1-crosstalk crosstalk, base, ECO  +0.204 x  --        +0.058 x  --         --    --
+spare-metal1-views     views, ECO 1          --        --        --        --         --    --
+antenna-spare          stricter deck, base   --        --        --        --         0 a   --
+antenna-spare-metal1   stricter deck, ECO 1  --        --        --        --         0 a   --
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
-are the router's timing with crosstalk counted. For the compact trials the
-slack is that of ``make timing`` on the placed design, and an overflow in
-brackets is that of the flow's global route after the tree, against the
-reduced capacities. DRC counts marked r are the
-router's own, which does not see the memories' drawn metal, counts marked a
-are markers of the stricter antenna deck, and the counts marked d are the
-number of density rules still failing after the kit's fill on a copy. Areas include
-the eight SRAMs (956,869 um2) and leave fill out.
+are the router's timing with crosstalk counted. Slacks marked t are the flow's
+own after the tree and its repair, on placement wires, and slacks marked g are
+the flow's own at its global route after the tree. Neither counts crosstalk.
+For the compact trials the slack is that of ``make timing`` on the placed
+design. An overflow in brackets is that of the flow's global route after the
+tree, against the reduced capacities. DRC counts marked r are the router's
+own, which does not see the memories' drawn metal, counts marked a are markers
+of the stricter antenna deck, and the counts marked d are the number of density
+rules still failing after the kit's fill on a copy. Areas include the eight
+SRAMs (956,869 um2) and leave fill out, and those of release 3.2's two layouts
+include their 981 spare cells. A release run gives the worst slacks over its
+configurations and the area of its newest layout. The records of release 3.2
+name no run for its crosstalk and views, so those rows carry the make target.
+The rows spare-metal1, try 1 to 3 are the routing methods that ECO 1 tried
+before the one that was kept.
 
 Records:
 
@@ -119,7 +178,7 @@ Records:
 * ``signoff-2.rst``: the whole sign-off of the frozen outline.
 * ``eco-1.rst``: the repair stage on the routed design, tried on a copy.
 * ``signoff-3.rst``: ``make signoff`` from a rebuild, signed off.
-* ``signoff.csv``: the figures of run signoff-4, written by ``signoff run --record``.
+* ``signoff.csv``: the sign-off's figures of each configuration, written by ``signoff run --record``.
 * ``mutants-1.rst``: runs bench-1 and bench-2, coverage and mutants before and after the host-reset sweep.
 * ``ir-1.rst``: the static drop with the supply fed where the chip's straps would cross.
 * ``freeze.rst``: the RTL freeze and the outline it sized.
@@ -154,3 +213,7 @@ Records:
 * ``antenna-fast-lp.rst``: the stricter antenna deck on the final GDS of release 3.1 (run antenna-fast-lp).
 * ``fill-fast-lp.rst``: the kit's fill and density rules on a copy of the final GDS of release 3.1 (run fill-fast-lp).
 * ``release-31.rst``: release 3.1, ``make signoff`` with ``--release`` on the five configurations from a clean checkout (run release-6).
+* ``spare-trials.rst``: the trials of the spare-cell base at global route and in the routed repair, the two settings of 3.1 that the base's file did not restate, and how far the design cells lie from a cluster (runs spare-1 to spare-3).
+* ``spare.rst``: the sign-off of the spare-cell base beside 3.1, its checks, crosstalk and views, and its models against 3.1's (run spare-signoff-2).
+* ``spare-metal1.rst``: ECO 1 on the spare-cell base, the four routing methods tried, the masks that it changes, its sign-off, the bench patch failing on the base, and the timing through the moved pins with crosstalk (runs spare-metal1-1 and spare-metal1-signoff-1).
+* ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 (runs antenna-spare and antenna-spare-metal1).

@@ -59,7 +59,7 @@ Metal4 / Metal5 / TopMetal1 use     16.0 / 12.6 /  16.0 / 12.7 /
 worst setup slack at the repair     +0.065 ns      +0.062 ns
 power estimate                      10.871 mW      11.165 mW
 routed repair, before and after     -2.180 /       -1.260 /
-                                    +0.016 ns      +0.105 ns
+                                    +0.051 ns      +0.105 ns
 =================================== ============== ==============
 
 The power estimate (``make power-estimate``, factors from fast-lp-3) puts the
