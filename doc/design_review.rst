@@ -320,26 +320,50 @@ channel, at when the spares enter the flow, and at the ECO's layers and timing.
      - The spare check's count of clock gates (27 on the base).
 
 Six mutants survive on the base's copy and on ECO 1's, the same as on 3.1's
-patched copy. No bench test was added for them, because by the reading of the
-RTL below none of them changes anything at the ports. These arguments come from
-reading the code alone; no assertion or proof was run to back them.
+patched copy. Each is argued below to change nothing at the ports, and
+``make mutant-proofs`` proves the properties that the arguments rest on, by
+k-induction on the base's RTL (16 properties, tests/formal/README.rst).
+``make mutant-proofs-bad`` sees each property fail on a copy with a small
+edit. One step stays assumed and is not proved: that the peak search takes at
+most one FFT result for each pass that the replay has finished, which stands
+for the pass pipeline from the replay to the FFT.
 
 * ``cubeb_fft.sv`` line 58, the saturation of ``bottom4`` stuck at 0. The
   rotation there takes ``difference4`` from step 1, which is ``halve(a - b)``
   of two 16-bit signed values, so it lies between -32,767 and 32,767 and never
-  equals 0x8000. The mutant is unreachable from the ports.
+  equals 0x8000 (``fft_halved_difference``, ``fft_rotation_input``). The
+  mutant is unreachable from the ports.
 * ``cubeb_sequencer.sv`` line 179, ``start`` stuck at 0 in the clear of
   ``rate_index``. Every update's last pass start wraps ``rate_index`` to 0,
   reset clears it, and a start is refused while ``running`` is set, so it is
-  already 0 at every start. One step is assumed, not traced: that ``posted``
-  comes only after the final pass.
+  already 0 at every start (``rate_index_at_start``, with
+  ``start_while_idle``, ``regport_single_request`` and ``after_final_pass``,
+  which proves that ``posted`` comes only after the final pass).
 * ``cubeb_sram_512x64.sv`` line 54, ``~hold`` stuck at 1 (``u_sample_ram3``),
-  and the read registers' load flag stuck at 1 (``u_code_ram1``). The memory
-  changes its read data only on a read, and no read is issued in a held
-  cycle, so the extra loads take the same value and cost power alone. The
-  interface guide states nothing about them that a port can see.
+  and ``cubeb_sram_256x16.sv`` line 50, ``read_waiting``'s next value stuck
+  at 1 (``u_code_ram1``). The memory changes its read data only after a read,
+  and no read is issued in a held cycle (``sram_read_data_on_read``,
+  ``no_read_when_held``). The code RAM's mutant loads in every cycle without
+  hold and always equals the real register once it has loaded
+  (``sram_held_load_value``). The sample RAM's mutant also loads in a held
+  cycle with a read waiting and differs in the cycle after it, in which the
+  replay never takes RAM 3's word (``sample_ram3_take``). Both cost power
+  alone.
 * ``code_bank`` and ``power_cross`` without a reset. Every reader of
   ``code_bank`` is qualified by ``running``, and it loads at the edge where
-  ``running`` rises; ``power_cross`` takes ``square_cross``, which has a
-  reset, at the next search clock, and its readers are written by every
-  update before use. Neither is seen at a port.
+  ``running`` rises (``code_bank_loaded``, ``code_bank_unread_before_load``);
+  ``power_cross`` takes ``square_cross``, which has a reset, at the next
+  search clock, and its readers are written by every update before use
+  (``power_cross_follows``, ``neighbours_written``). Neither is seen at a
+  port.
+
+A first form of the proofs took the code RAM's mutant to load in held cycles
+as well. That fault is not one of the drawn mutants, but its property failed
+with a counterexample: at a pass start on bank 1 the replay reads two code
+words in consecutive cycles, a stall follows, and the replay then takes the
+first word while the second read waits. The bench had stall runs on bank 0
+only, which catch the fault there, and none on bank 1. Patch 08 adds the
+base's stall run on bank 1 (``+test=stall +case=bank1 +density=128
++seed=12``), and ``make spare-code-hold-bench`` shows that, on a copy whose
+bank 1 read register loads in held cycles, that run alone fails, by a
+``RESULT_SUM`` mismatch, and passes on the base.
