@@ -531,8 +531,8 @@ order, supply straps and feed points of 3.1, and reads ``ID`` 0xCB7B0C01.
 ECO 1 (``cubeb_trk_spare-metal1``) changes only wires and vias of the base:
 ``STATUS.RUNNING`` reads as 1 until the cycle in which ``DONE`` is set, and
 ``ID`` reads 0xCB7B0C02. Its masks are Metal1 to Metal4 with Via1 to Via3;
-Metal5 and above are those of the base. Neither is released yet (see the
-README). Use the models in ``views-spare/`` and ``views-spare-metal1/``,
+Metal5 and above are those of the base. Both are release 3.2 (commit
+8dccc39, run release-8). Use the models in ``views-spare/`` and ``views-spare-metal1/``,
 which differ from 3.1's by up to 0.384 ns at a port (``smp_armed``), because
 the layout is new.
 

@@ -1,19 +1,74 @@
 Releases
 ========
 
-Release 3.2 (not released)
---------------------------
+Release 3.2
+-----------
 
 Release 3.2 holds two layouts of the low-power speed grade. The base
-``cubeb_trk_spare`` lays out 3.1's function again with 53 spare-cell
-clusters (981 cells) and a revision field in ``ID`` bits 7:0, each bit from its
-own pair of tie cells, and reads ``ID`` 0xCB7B0C01. ECO 1,
+``cubeb_trk_spare`` lays out 3.1's function again with 53 spare-cell clusters
+(981 cells) and a revision field in ``ID`` bits 7:0, each bit from its own
+pair of tie cells, and reads ``ID`` 0xCB7B0C01. It keeps 3.1's constraints,
+compact outline, pins on the same edges in the same order, floorplan and clock
+gates, and its limits are 3.1's with ``power_mw`` at most 11.5. ECO 1,
 ``cubeb_trk_spare-metal1``, is a metal-only change of that base: a spare OR
 gate makes ``STATUS.RUNNING`` read as ``running | done``, so that a read in the
 cycle of the done pulse no longer sees both bits clear, and the revision reads
-0x02. Each layout has SIGNOFF PASS on its own (runs spare-signoff-2 and
-spare-metal1-signoff-1); the release run of all seven configurations has not
-been made, and the open items are listed in the README.
+0x02. It adds, removes, moves and resizes no cell and reroutes 9 nets.
+
+The base is the speed grade's flow with ``flow/spare.mk`` on the copy with the
+patches of ``eco/spare/`` (the revision field, and a stall run on code bank 1
+in the bench). The clusters are placed as fixed instances at the end of the
+floorplan stage, so that every placement sees them. ECO 1 is a stage on the
+base's routed database with a database of its own (``make spare-metal1``),
+with the patches of ``eco/spare-metal1/``. Release 3.2 is commit 8dccc39. The
+release run release-8, ``make signoff`` with ``--release`` on all seven
+configurations from a clean checkout of that commit, rebuilt 1.0 to 3.1 byte
+for byte, laid out the base, applied ECO 1, and gave SIGNOFF PASS with nothing
+open on all seven, with the project's own checks, the reset widths and the
+crosstalk floor passing (``runs/release-32.rst``). The records are
+``runs/spare-trials.rst``, ``runs/spare.rst``, ``runs/spare-metal1.rst``,
+``runs/antenna-spare.rst`` and ``runs/fill-spare.rst``.
+
+============================== =====================================================
+view of release 3.2            where
+============================== =====================================================
+abstracts with antenna figures ``views-spare/cubeb_trk.lef`` (base) and
+                               ``views-spare-metal1/cubeb_trk.lef`` (ECO 1), committed
+timing models, 3 modes x 2     ``views-spare/`` and ``views-spare-metal1/``,
+corners, each layout           ``cubeb_trk_MODE_CORNER.lib``, committed
+spare map                      ``doc/spare_map.csv``, committed
+layout, netlist, parasitics,   ``build/views-spare/`` and ``build/views-spare-metal1/``
+constraints by mode            from ``make spare-views spare-metal1-views``, not committed
+============================== =====================================================
+
+===================== ===================================================
+figure of release 3.2 value (runs spare-signoff-2, spare-metal1-signoff-1)
+===================== ===================================================
+core clock            7.636 ns (130.96 MHz)
+power                 10.98 mW on the workload (3.1: 10.87 mW), estimate
+worst setup slack     +0.355 ns (func, capture), +3.608 ns (shift)
+worst hold slack      +0.069 ns, fast corner
+with crosstalk        +0.204 ns setup, +0.058 ns hold (``make spare-metal1-crosstalk``)
+die                   1,758.24 x 1,254.96 um, 2,206,521 um2
+utilisation           75.1%
+cells                 29,528 synthesized, 36,911 placed design cells and 981
+                      spare cells
+static drop           0.072% on VDD, 0.065% on VSS, estimate
+update overhead       567 cycles over P x 8,192 (at most 1,500)
+coverage, mutants     99.4% lines, 95.1% branches; 27/30, 17/20
+ECO 1                 0 cells added, removed, moved or resized, 9 nets
+                      rerouted; masks Metal1 to Metal4, Via1 to Via3
+===================== ===================================================
+
+The open items of 3.1 stand for 3.2, with these changes. ECO 1 changes seven
+masks, not the five it aimed at, because one net's Metal4 drop moves
+(``signoff/pending`` row ``eco_masks``). The base's models differ from 3.1's
+by more than 2% of the period on 92 of 1,400 port checks (at most +0.384 ns,
+``smp_armed``), so a chip that moves from 3.1 to 3.2 times its paths to the
+macro again (row ``views_release_compare``). The fill and the stricter antenna
+deck ran on both GDS files (runs fill-spare and antenna-spare). The six
+mutants that survive have the properties behind their arguments proved, with
+one step of the pass pipeline assumed.
 
 Release 3.1
 -----------

@@ -140,6 +140,10 @@ spare-metal1-crosstalk crosstalk, base, ECO  +0.204 x  --        +0.058 x  --   
 spare-metal1-views     views, ECO 1          --        --        --        --         --    --
 antenna-spare          stricter deck, base   --        --        --        --         0 a   --
 antenna-spare-metal1   stricter deck, ECO 1  --        --        --        --         0 a   --
+fill-spare             fill, density, base   --        --        --        --         9 d   --
+fill-spare-metal1      fill, density, ECO 1  --        --        --        --         9 d   --
+release-7              3.2, map header fails +0.264    0.000     +0.063    --         0     1,608,110
+release-8              release 3.2, 7 levels +0.264    0.000     +0.063    --         0     1,608,110
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -217,3 +221,5 @@ Records:
 * ``spare.rst``: the sign-off of the spare-cell base beside 3.1, its checks, crosstalk and views, and its models against 3.1's (run spare-signoff-2).
 * ``spare-metal1.rst``: ECO 1 on the spare-cell base, the four routing methods tried, the masks that it changes, its sign-off, the bench patch failing on the base, and the timing through the moved pins with crosstalk (runs spare-metal1-1 and spare-metal1-signoff-1).
 * ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 (runs antenna-spare and antenna-spare-metal1).
+* ``fill-spare.rst``: the kit's fill and density rules on copies of the final GDS of both layouts of release 3.2 (runs fill-spare and fill-spare-metal1).
+* ``release-32.rst``: release 3.2, ``make signoff`` with ``--release`` on the seven configurations from a clean checkout, its first run that failed on the spare map's header, and the table against release 3.1 (runs release-7 and release-8).

@@ -56,9 +56,14 @@ period of the flat block at every one of 1,400 port checks. Against release
 checks move by more than 2% of the period, the most at ``smp_armed``'s output
 delay in func mode at the slow corner (+0.384 ns), because the layout is new.
 
-Not run
--------
+Later runs
+----------
 
-The stricter antenna deck, the fill trial and the port registers' spread
-(``make skew`` on the sign-off's parasitics) were not run on the base's GDS
-in this work; they are open items of release 3.2.
+The stricter antenna deck found no marker on the base's GDS (run
+antenna-spare, runs/antenna-spare.rst), and the kit's fill left the same nine
+density rules failing as on 3.1 (run fill-spare, runs/fill-spare.rst). The
+port registers' spread is the sign-off's own port skew figure: in the release
+runs release-7 and release-8 the base's port registers lie within 0.169 ns of
+the mean core clock arrival (``u_capture.smp_armed`` at 1.988 ns against a
+mean of 1.819 ns, func mode, slow corner), against 0.167 ns in 3.1, with
+0.5 ns allowed; the sign-off's clock skew is 0.278 ns (3.1: 0.236 ns).

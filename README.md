@@ -8,7 +8,8 @@ satellite's 4,092-chip pilot code over 48 delay hypotheses at 1/8 chip, up to
 parabolic interpolation around the power peak. The block is one flat hard
 macro, `cubeb_trk`, on IHP SG13G2 at 122.76 MHz, with about 29,000 cells and
 eight SRAMs. Its speed grade (release 3.0) runs the same macro at 130.96 MHz,
-and release 3.1 runs it at that clock with half the power.
+release 3.1 runs it at that clock with half the power, and release 3.2 lays
+3.1 out again with spare cells and makes a first fix in metal alone.
 
 <img src="runs/fast-lp.png" width="480" alt="Routed layout of cubeb_trk_fast_lp, release 3.1">
 
@@ -27,7 +28,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
-| 3.2 (not yet released) | a spare-cell base of 3.1 with a metal-programmable revision field (`cubeb_trk_spare`), and ECO 1 on it in metal alone: `STATUS.RUNNING` reads `running` or `done`, `ID` 0xCB7B0C02 (`cubeb_trk_spare-metal1`) | `make spare-synth spare`, then `make spare-metal1` on the base's routed database | runs spare-signoff-2 and spare-metal1-signoff-1, SIGNOFF PASS on each; the release run of all seven configurations is not made |
+| 3.2 | a spare-cell base of 3.1 with a metal-programmable revision field (`cubeb_trk_spare`), and ECO 1 on it in metal alone: `STATUS.RUNNING` reads `running` or `done`, `ID` 0xCB7B0C02 (`cubeb_trk_spare-metal1`) | `make spare-synth spare`, then `make spare-metal1` on the base's routed database | run release-8, commit 8dccc39, SIGNOFF PASS on all seven configurations |
 | 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run release-6, commit 1745445, SIGNOFF PASS on all five configurations |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
@@ -35,61 +36,86 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 | 1.0 | the tracker | `make synth` to `make finish` | run release-1, commit 0200168, SIGNOFF PASS |
 
 `make signoff` from a clean checkout rebuilds the 1.0 layout (the same DEF as
-release-1), applies ECO 1 to it (the same DEF as eco1-5), lays out the compact
-derivative from the patched copy of 1.1 (the same DEF as compact-2), the
-speed grade from the same copy synthesised for 7.636 ns (the same DEF as
-fast-1) and the low-power speed grade from that copy with the patches of
-`eco/lp/` (the same DEF as fast-lp-3), proves the latter's gated copy against
-the 1.1 RTL, writes the views of all five, and runs the sign-off command on the
-five configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
-`signoff/cubeb_trk_compact.toml`, `signoff/cubeb_trk_fast.toml` and
-`signoff/cubeb_trk_fast_lp.toml`) and the project's own checks on the five
-layouts: the floorplan and chain checks, the four-state reset run, the scan
-shift through all eight chains, the throughput figure, on 2.0, 3.0 and 3.1 the
-crosstalk timing with a floor of zero, and on 3.0 and 3.1 the reset widths at
-their period. The release notes are in
+release-1), applies ECO 1 of 1.1 to it (the same DEF as eco1-5), lays out the
+compact derivative from the patched copy of 1.1 (the same DEF as compact-2),
+the speed grade from the same copy synthesised for 7.636 ns (the same DEF as
+fast-1), the low-power speed grade from that copy with the patches of
+`eco/lp/` (the same DEF as fast-lp-3) and the spare-cell base from that copy
+with the patches of `eco/spare/`, applies 3.2's ECO 1 to the base's routed
+database, proves the low-power grade's gated copy against the 1.1 RTL, writes
+the views of all seven and the spare map, and runs the sign-off command on the
+seven configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
+`signoff/cubeb_trk_compact.toml`, `signoff/cubeb_trk_fast.toml`,
+`signoff/cubeb_trk_fast_lp.toml`, `signoff/cubeb_trk_spare.toml` and
+`signoff/cubeb_trk_spare_metal1.toml`) and the project's own checks on the
+seven layouts: the floorplan and chain checks, the four-state reset run, the
+scan shift through all eight chains, the throughput figure, from 2.0 on the
+crosstalk timing with a floor of zero, from 3.0 on the reset widths at their
+period, on the two 3.2 layouts the spare and revision checks, the views
+against the flat block and ECO 1's masks, and the bench tests that must fail
+(ECO 1's status test on the base, review row P1's bad gate, a code bank 1
+read register that loads in held cycles) and the proofs behind the surviving
+mutants. The release notes are in
 [doc/release.rst](doc/release.rst), the ECO's record is
 [runs/eco1.rst](runs/eco1.rst), the derivative's are
 [runs/compact-floorplan.rst](runs/compact-floorplan.rst) and
 [runs/compact.rst](runs/compact.rst), and the speed grade's are
 [runs/crosstalk-estimate.rst](runs/crosstalk-estimate.rst),
 [runs/fast-trials.rst](runs/fast-trials.rst) and [runs/fast.rst](runs/fast.rst),
-and the power recovery's are [runs/power-split.rst](runs/power-split.rst),
+the power recovery's are [runs/power-split.rst](runs/power-split.rst),
 [runs/fast-lp-trials.rst](runs/fast-lp-trials.rst) and
-[runs/fast-lp.rst](runs/fast-lp.rst).
+[runs/fast-lp.rst](runs/fast-lp.rst), and release 3.2's are
+[runs/spare-trials.rst](runs/spare-trials.rst),
+[runs/spare.rst](runs/spare.rst),
+[runs/spare-metal1.rst](runs/spare-metal1.rst),
+[runs/antenna-spare.rst](runs/antenna-spare.rst),
+[runs/fill-spare.rst](runs/fill-spare.rst) and
+[runs/release-32.rst](runs/release-32.rst).
 
 ## Targets and results
 
-Release 3.2 is not released. Its two layouts are signed off one by one: run
-spare-signoff-2 (the base, commit d3d27fc's layout) and run
-spare-metal1-signoff-1 (ECO 1 on it) each gave **SIGNOFF PASS** from the
-sign-off command with every check and the kit's deck of 862 DRC rules, the
-base's power goal met at 10.977 mW against at most 11.5 mW, and ECO 1's goals
-met with 0 cells added, removed, moved or resized. The project's checks pass
-on both (runs/spare.rst, runs/spare-metal1.rst), and the crosstalk floor of
-zero holds on both. Open for 3.2:
+Release 3.2, the spare-cell base and its ECO 1, is commit 8dccc39. `make
+signoff` with `--release` on all seven configurations (`SIGNOFF_ARGS`,
+`ECO1_SIGNOFF_ARGS`, `COMPACT_SIGNOFF_ARGS`, `FAST_SIGNOFF_ARGS`,
+`LP_SIGNOFF_ARGS`, `SPARE_SIGNOFF_ARGS` and `SPARE_METAL1_SIGNOFF_ARGS`) from a
+clean checkout of that commit with an empty home folder (run release-8,
+runs/release-32.rst, 85 minutes, exit 0) rebuilt the layouts of 1.0 to 3.1 byte for
+byte, laid out the base and applied ECO 1 to it (DEF md5 9fe5ee42 and 97c3ef4c, as
+in release-7 and in a rebuild in the work tree), and gave **SIGNOFF PASS** from the
+sign-off command on all seven configurations with nothing open, the base's
+power goal met at 10.977 mW against at most 11.5 mW and ECO 1's goals met with
+0 cells added, removed, moved or resized and 9 nets rerouted (at most 12). The
+project's own checks pass on all seven layouts, the crosstalk floor holds on
+2.0 to 3.2, and the bench tests that must fail do so. A first run of the same
+command at commit 75bf4e3 (release-7) gave SIGNOFF PASS on all seven
+configurations too, and failed only on the spare map's header line, which
+named the DEF by its resolved path; commit 290f0a1 fixed the header. Later
+commits change documents and records only. Open for 3.2, each with its figure:
 
-* The release run: `make signoff` now builds and signs off seven
-  configurations, but it has not been run from a clean checkout with
-  `--release` on all seven, so 3.2 has no release run and no release commit.
-  CI (`.ci/run`) passed on a clean clone of commit f25f488 with an empty
-  HOME in 7 min 59 s, with the placements of the compact derivative, the speed
-  grade, the low-power speed grade and the base side by side on cores 0-3,
-  4-7, 8-11 and 12-14; ECO 1 is not in CI.
 * ECO 1 changes Metal4 and Via3 on one net besides Metal1 to Metal3, Via1 and
   Via2, so its masks are seven, not five (runs/spare-metal1.rst gives the four
-  routing attempts and the cause; `signoff/pending` row `eco_masks`).
-* Not run on the base's or the ECO's GDS: the stricter antenna deck, the fill
-  trial and the port registers' spread.
+  routing attempts and the cause; `signoff/pending` row `eco_masks`). The
+  frozen check holds Metal5, Via4, TopMetal1 and TopVia1, and passes.
 * The base's models move by more than 2% of the period against 3.1's at 92 of
   1,400 port checks, at most +0.384 ns (`smp_armed`), since the layout is new
-  (`signoff/pending` row `views_release_compare`).
-* The routed base is pictured in [runs/spare.png](runs/spare.png), with its
-  congestion map [runs/spare-congestion.png](runs/spare-congestion.png) and its
-  clusters [runs/spare-clusters.png](runs/spare-clusters.png) (trial spare-3,
-  the layout that spare-signoff-2 signed off); ECO 1 has no picture.
-* Six mutants survive on both copies, listed with their reasons in the design
-  review; no test was added for them.
+  (`signoff/pending` row `views_release_compare`); a chip moving from 3.1 must
+  time its paths to the macro again. Against its own flat block each 3.2
+  layout is within 2% at all 1,400 checks.
+* After the kit's fill on a copy, both 3.2 layouts fail the same nine density
+  rules as 3.1, worst window 19.2% on Metal2 (runs/fill-spare.rst, row
+  `fill_density`). The stricter antenna deck finds no marker on either GDS
+  (runs/antenna-spare.rst).
+* The proofs behind the six surviving mutants assume one step that no proof
+  covers: that the peak search takes at most one FFT result for each pass
+  that the replay has finished.
+* ECO 1 is not in CI, whose four levels stop at global placement; it is
+  signed off in `make signoff`.
+
+The routed base is pictured in [runs/spare.png](runs/spare.png), with its
+congestion map [runs/spare-congestion.png](runs/spare-congestion.png) and its
+clusters [runs/spare-clusters.png](runs/spare-clusters.png) (trial spare-3,
+`make spare-pictures`), and the nets that ECO 1 rewires in
+[runs/spare-metal1.png](runs/spare-metal1.png) (`make spare-metal1-picture`).
 
 Release 3.1, the low-power speed grade, is commit 1745445. `make signoff
 SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release
@@ -129,8 +155,13 @@ sign-off command does for a release of over 10,000 cells; runs signoff-4,
 eco1-signoff-1, compact-signoff-2, fast-signoff-2 and fast-lp-signoff-1 ran
 them on the same layouts and passed.
 
-The figures below are those of run fast-lp-signoff-1 (`make
-fast-lp-signoff-run LP_SIGNOFF_ARGS=--record` at commit 89d98cf on the layout
+The figures below are those of runs spare-signoff-2 and
+spare-metal1-signoff-1 (`make spare-signoff-run` and `make
+spare-metal1-signoff-run` with `--record` on the work tree at commit d3d27fc,
+every check with the kit's extra DRC rules, SIGNOFF PASS, whose figures
+release-8 reproduced at commit 8dccc39) for release 3.2, of run
+fast-lp-signoff-1 (`make fast-lp-signoff-run LP_SIGNOFF_ARGS=--record` at
+commit 89d98cf on the layout
 of fast-lp-3, every check with the kit's extra DRC rules, SIGNOFF PASS, whose
 figures release-6 reproduced at commit 1745445) for release 3.1, of run
 fast-signoff-2 (`make fast-signoff-run FAST_SIGNOFF_ARGS=--record` at commit
@@ -149,12 +180,12 @@ die goal is in their own locked limits, and so is 3.1's power goal.
 
 | target (requirements) | 3.2 base (spare-signoff-2) | 3.2 ECO 1 (spare-metal1-signoff-1) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
 |---| --- | --- | --- |---|---|---|---|
-| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.355 ns (func, capture) | +0.355 ns (func, capture) | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.355 ns (func, capture), +3.608 ns (shift) | +0.355 ns (func, capture), +3.608 ns (shift) | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
 | hold at slow and fast, every mode, 50 ps uncertainty | +0.069 ns (fast corner) | +0.069 ns | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
 | setup uncertainty 3% of each period | as 3.0 | as 3.0 | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
-| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | met in the sign-off; port registers' spread not measured | the same | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
+| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | met in the sign-off; port registers within 0.169 ns of the mean clock arrival (`smp_armed`) | the same | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
 | die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.1, the outline, pins and order of 2.0 | the same, frozen | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | DRC with the kit's deck (862 rules) and LVS clean, no antenna violation; stricter deck not run | the same; Metal5, Via4, TopMetal1 and TopVia1 frozen | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | DRC with the kit's deck (862 rules) and LVS clean, no antenna violation; stricter antenna deck clean (antenna-spare) | the same (antenna-spare-metal1); Metal5, Via4, TopMetal1 and TopVia1 frozen | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
 | static IR drop 3% per rail | 0.072% on VDD, 0.065% on VSS at 11.0 mW | the same | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
 | power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.98 mW (at most 11.5) | 10.98 mW | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
 | sustained workload: P passes within P x 8,192 + 1,500 cycles | 567 over P x 8,192 | the same | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
@@ -162,7 +193,7 @@ die goal is in their own locked limits, and so is 3.1's power goal.
 | results bit-exact against the model | the same | the same | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
 | about 32,000 cells | 29,528 synthesized and 16 revision tie cells; 36,911 placed design cells and 981 spare cells in 53 clusters | the same cells, one spare OR gate in use | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
 | testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | the same | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | the same | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20; the six survivors' arguments proved (`make mutant-proofs`) | the same | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
 | hand-off views at both corners, every mode | `views-spare/`, within 2% of the flat block at all 1,400 port checks | `views-spare-metal1/`, the same | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
 | ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | 0 cells added, removed, moved or resized, 9 nets rerouted (at most 12) | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
 | masks that an ECO changes | -- | Metal1 to Metal4 with Via1 to Via3 (runs/spare-metal1.rst) | -- | -- | -- | -- | -- |
@@ -212,11 +243,12 @@ Beyond the sign-off command:
   (runs/compact-floorplan.rst, design review row C1).
 * The kit's antenna deck in its stricter form finds no marker on the GDS of
   1.0 (antenna-2), 1.1 (antenna-eco1), 2.0 (antenna-compact), 3.0
-  (antenna-fast) or 3.1 (antenna-fast-lp).
+  (antenna-fast), 3.1 (antenna-fast-lp) or either layout of 3.2
+  (antenna-spare, antenna-spare-metal1).
 * The reset pins of every release accept the interface guide's shortest
   resets (runs reset-pulse, reset-width-eco1, reset-width-compact-2,
   reset-width-fast and reset-width-fast-lp, the last two at the 7.636 ns
-  period). The first
+  period, and the reset widths of both 3.2 layouts in release-8). The first
   compact layout needed 1.060 ns in scan mode and was replaced by one with 4x
   buffers in its reset trees (0.646 ns).
 * The equivalence step of CI is bounded: a bad netlist fails in 232 s, a good
@@ -231,9 +263,11 @@ Open, and left to the chip or not checked:
 * Density: after the kit's filler on a copy of the GDS, Activ and Metal1 to
   Metal5 stay under the kit's 35% global minimum, and Metal1 to Metal3 have
   windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1), 2.0
-  (fill-compact), 3.0 (fill-fast) and 3.1 (fill-fast-lp); 3.0 also has one
-  Metal5 window at 24.7% (nine failing rules, worst window 19.6% on Metal2),
-  and 3.1 two at 24.5% (the same nine rules, worst window 19.3% on Metal2). The macro is delivered
+  (fill-compact), 3.0 (fill-fast), 3.1 (fill-fast-lp) and 3.2 (fill-spare,
+  fill-spare-metal1); 3.0 also has one Metal5 window at 24.7% (nine failing
+  rules, worst window 19.6% on Metal2), 3.1 two at 24.5% (the same nine rules,
+  worst window 19.3% on Metal2) and 3.2 two at 24.5% (the same nine rules,
+  worst window 19.2% on Metal2). The macro is delivered
   without fill; the `fill_density` row of `signoff/pending` and the
   integration notes give each release's figures and say where the chip's fill
   may enter.
@@ -272,6 +306,13 @@ Open, and left to the chip or not checked:
   bench is locked for this release, so none got a better test. Branch
   coverage fell from 98.0% to 95.1%, since a gated register's own enable is
   true whenever its gate passes a clock.
+* The same six mutants survive on 3.2's two copies. The properties that their
+  arguments rest on are proved by k-induction (`make mutant-proofs`, 16
+  properties, each seen to fail on an edited copy with `make
+  mutant-proofs-bad`), with one step assumed (open items of 3.2). A first form of those
+  proofs showed that no stall run read code bank 1, so a bank 1 read register
+  that loads in held cycles went unseen; 3.2's bench gained that run (design
+  review, the paragraph after row M8).
 * 3.1's power holds for the sign-off's workload, in which the update runs half
   the time and no stall is requested; a workload that keeps every unit busy
   gains less. Of the power levers, clustering the tree's leaves for
@@ -286,12 +327,14 @@ Open, and left to the chip or not checked:
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, the speed grade of 3.0, the power recovery of 3.1, timing budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, colliding requests and resets |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0, the speed grade of 3.0 and the low-power speed grade of 3.1 |
-| [doc/release.rst](doc/release.rst) | releases 3.1, 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
-| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative, of the speed grade and of the power recovery: failing cases, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0, the speed grade of 3.0, the low-power speed grade of 3.1, and 3.2's spare map for the next metal fix |
+| [doc/release.rst](doc/release.rst) | releases 3.2, 3.1, 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
+| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative, of the speed grade, of the power recovery and of the spare-cell base and its ECO (rows M1 to M8, and the surviving mutants): failing cases, fixes and the tests that cover them |
 | [tb/README.rst](tb/README.rst) | the testbench runs of 1.0 and what each checks; the patched copy's README adds those of 1.1 |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
 | [tools/README.rst](tools/README.rst) | the tools that run each step, and their versions |
+| [tests/formal/README.rst](tests/formal/README.rst) | the properties behind the surviving mutants, their assumptions and what the proofs leave out |
+| [doc/spare_map.csv](doc/spare_map.csv) | every spare cell of the 3.2 base: cluster, name, type, place and use, written by `make spare-map` |
 
 ## Building and testing
 
@@ -318,15 +361,18 @@ global placement in a variant of its own with the floorplan check, equivalence
 with the 1.1 RTL and the early check of the fast configuration, and the same
 for the low-power speed grade (its patched copy, flow through global placement
 with the floorplan check, equivalence with that copy and the early check),
-then the proof of its gated copy against CI's speed-grade netlist. The three
-derived levels run side by side, each on cores of its own (`make ci-levels`:
-cores 0 to 4, 5 to 9 and 10 to 14).
-From a clean clone with an empty home folder it took 18 min 1 s at commit
-2001b59 on an otherwise idle machine and 13 min 59 s at commit a2184c0, with
-the sign-off of fast-lp-3 ending beside it, exit 0 both times (commits after
-2001b59 change documents only); with four levels run one after the other on
-cores 0 to 7 it had taken 17 min 1 s at commit 7db8adb and 20 min 2 s at
-73c36eb.
+then the proof of its gated copy against CI's speed-grade netlist, and the
+same for the spare-cell base of 3.2 (its flow through global placement with
+the floorplan, spare and revision checks, equivalence and the early check).
+The four derived levels run side by side, each on cores of its own (`make
+ci-levels`: cores 0 to 3, 4 to 7, 8 to 11 and 12 to 14). Last come the bench
+test that a code bank 1 read register loading in held cycles must fail (`make
+spare-code-hold-bench`) and the proofs behind the surviving mutants (`make
+mutant-proofs`). From a clean clone with an empty home folder and no other
+environment than `PATH` it took 8 min 18 s at commit 5cdfbfd, exit 0 (later
+commits change documents, records and a pending row's reason); the three-level form had taken
+18 min 1 s at commit 2001b59, and four levels one after the other on cores 0
+to 7 had taken 17 min 1 s at commit 7db8adb.
 
 Other targets:
 
@@ -335,7 +381,9 @@ Other targets:
 | `make spare-metal1` | ECO 1 on the base's routed database, in a database of its own; `spare-metal1-masks` compares its GDS with the base's layer by layer, `spare-metal1-masks-test` shows that comparison failing on moved shapes |
 | `make spare-metal1-checks`, `spare-metal1-crosstalk` | the project's checks on ECO 1's layout; setup and hold with crosstalk through the pins that ECO 1 moved, on the base and on the ECO |
 | `make spare-map` | writes the spare map `doc/spare_map.csv` (every spare's cluster, name, type and place) from the base's routed DEF |
-| `make spare-metal1-bench-on-base`, `fast-lp-p1-bench` | ECO 1's status test on the base, where it must fail; the bench on the copy with review row P1's bad gate, where it must fail by a mismatch |
+| `make spare-metal1-bench-on-base`, `fast-lp-p1-bench`, `spare-code-hold-bench` | ECO 1's status test on the base, where it must fail; the bench on the copy with review row P1's bad gate, where it must fail by a mismatch; the base's bench on a copy whose code bank 1 read register loads in held cycles, where the stall run on bank 1 alone must fail |
+| `make mutant-proofs`, `mutant-proofs-bad` | the properties behind the six surviving mutants, proved by k-induction on the base's RTL; each property seen to fail on an edited copy |
+| `make spare-metal1-picture` | draws the nets that ECO 1 rewires and their cells (`runs/spare-metal1.png`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `finish` | one stage of the layout flow, each saving its database; `route-repair` repairs the routed design with crosstalk counted and writes 5_4_route_repair.odb, which `finish` reads |
 | `make timing`, `skew`, `congestion` | slack in every mode, clock arrivals, global-route congestion |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, a Liberty model and an SDC for each mode at slow and fast, netlist, SPEF) |
