@@ -369,8 +369,8 @@ ci-levels`: cores 0 to 3, 4 to 7, 8 to 11 and 12 to 14). Last come the bench
 test that a code bank 1 read register loading in held cycles must fail (`make
 spare-code-hold-bench`) and the proofs behind the surviving mutants (`make
 mutant-proofs`). From a clean clone with an empty home folder and no other
-environment than `PATH` it took 8 min 18 s at commit 5cdfbfd, exit 0 (later
-commits change documents, records and a pending row's reason); the three-level form had taken
+environment than `PATH` it took 8 min 18 s at commit 5cdfbfd and 10 min 25 s
+at commit 9841b4f, exit 0 both times (later commits change documents only); the three-level form had taken
 18 min 1 s at commit 2001b59, and four levels one after the other on cores 0
 to 7 had taken 17 min 1 s at commit 7db8adb.
 
