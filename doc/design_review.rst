@@ -45,7 +45,7 @@ First reading
    * - R5
      - The request pin was synchronised straight into the core, so a request held through a host reset started an update, and a core reset could return cleared data with an acknowledge.
      - medium
-     - Request launched from a host flop that the host reset clears; the core's ready state crosses to the host; a request that meets or suffers a core reset ends with ``reg_err``.
+     - Request launched from a host flop that the host reset clears; the core's ready state crosses to the host; a request that meets or suffers a core reset ends with ``reg_err``, unless its answer had already crossed to the host side.
      - Port unit tests (tests/port); bench run ``test=resets``
    * - R6
      - ``scan_en`` held by case analysis in every mode leaves its buffer tree untimed.
@@ -83,7 +83,7 @@ Second reading
    * - S3
      - A write interrupted by a one-cycle core reset is reported as failed but still performed, because the host may miss the reset and the core later sees the held request as new. A late acknowledge can complete the next request with old data.
      - medium
-     - The core's ready state stays low for 8 core cycles after its reset releases, so the host cannot miss it. The core acts on no request until 3 cycles after it reports ready, and then only on one it has first seen low. No new request is forwarded while the core acknowledge is high. A request that the core took just before the reset still ends with ``reg_err``, which the interface guide states.
+     - The core's ready state stays low for 8 core cycles after its reset releases, so the host cannot miss it. The core acts on no request until 3 cycles after it reports ready, and then only on one it has first seen low. No new request is forwarded while the core acknowledge is high. A request that the core took just before the reset ends with ``reg_err``, unless its answer had already crossed to the host side, which then delivers it as the core gave it. The interface guide states both outcomes.
      - Port unit test (a one-cycle core reset during a pending write); bench run ``test=resets``
    * - S4
      - A host reset during a request lets the core sample address and data while the bus master resets them, performing a write that nobody requested.

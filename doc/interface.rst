@@ -39,7 +39,9 @@ port                 dir   clock     edge    description
 ==================== ===== ========= ======= =========================================================
 
 Every input is taken into a register before any logic, and every output
-leaves a register.
+leaves a register. ``irq_done`` and ``irq_status`` are driven by the
+``STATUS`` bit registers themselves, and ``smp_armed`` follows ``ARM`` one core
+cycle later.
 
 Release 3.0, the speed grade, is the same macro with the core clock at
 7.636 ns, for chips that clock it at 64 times the 2.046 MHz sample rate
@@ -70,8 +72,11 @@ Sample ingest
 A strobe can come in any cycle, back to back or 60 cycles apart as at the real
 sample rate (64 cycles apart on the speed grade at 130.944 MHz). ``smp_data`` and ``smp_epoch`` count only with ``smp_strobe``.
 Samples reach the half that is filling three cycles after their strobe, and a
-half is complete four cycles after its 8,192nd strobe. The block rules are in
-the specification, section Capture and start.
+half is complete four cycles after its 8,192nd strobe. An epoch changes the
+half states two core cycles after its strobe, with ``ARM`` as it stood in the
+strobe's cycle. With the epoch on the strobe after the 8,192nd, both halves
+therefore read filling for one cycle before the finished half reads complete.
+The block rules are in the specification, section Capture and start.
 
 Register port
 ~~~~~~~~~~~~~
@@ -79,11 +84,13 @@ Register port
 The port is a four-phase handshake on the host clock. You raise ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four until
 ``reg_ack`` rises. ``reg_err`` and ``reg_rdata`` are valid while ``reg_ack`` is
-1. You then drop ``reg_req``, and ``reg_ack`` falls one or two host cycles
-later. A new request may be raised as soon as ``reg_ack`` is 0; the port takes
-it once the core has dropped its side of the previous one. A request takes 6 to
-9 host cycles from ``reg_req`` to ``reg_ack``, depending on the phase of the two
-clocks. The core answers every request within 8 core cycles of taking it.
+1. You then drop ``reg_req``. A new request may be raised as soon as
+``reg_ack`` is 0; the port takes it once the core has dropped its side of the
+previous one. For every request that is not refused by the ready rule (see
+Resets) or cut by a reset, ``reg_ack`` rises with the sixth to ninth host clock
+edge after ``reg_req`` rises, depending on the phase of the two clocks, and
+falls with the first or second edge after ``reg_req`` falls. The core answers
+every request within 8 core cycles of taking it.
 
 The port captures address, write flag and data into host registers when it
 takes a request. These registers are not cleared by either reset, and they are
@@ -100,8 +107,9 @@ register and a read of a write-only one end with ``reg_err``.
 ============== =================== ====== =================================================================
 address        name                access description
 ============== =================== ====== =================================================================
-0x0000         ``ID``              R      0xCB7B0000 + 256 L + 1
-0x0001         ``CONTROL``         W      bit 0 ``START``: start an update (refusal rules below)
+0x0000         ``ID``              R      0xCB7B0000 + 256 L + R, R the revision (see Identification)
+0x0001         ``CONTROL``         W      bit 0 ``START``: start an update (refusal rules below); a write
+                                          with bit 0 at 0 is taken and does nothing
 0x0002         ``CAPTURE``         RW     bit 0 ``ARM``; read only: bits 3:2 half 0 state, 5:4 half 1 state
                                           (0 empty, 1 filling, 2 complete, 3 in use), bit 6 a complete half
                                           exists, bit 7 the newest complete half (valid with bit 6)
@@ -139,17 +147,18 @@ bits of ``CAPTURE`` show the halves, so ``CAPTURE`` reads 0x80 after reset (bit
 Identification
 ~~~~~~~~~~~~~~
 
-The constant 0xCB7B0000 + 256 L + 1 of the register table, where L is the
-number of main lanes, packs into three fields because L is below 256. With the
-12 lanes of the macro ``ID`` reads 0xCB7B0C01.
+The constant 0xCB7B0000 + 256 L + R of the register table, where L is the
+number of main lanes and R the revision, packs into three fields because L and
+R are below 256. With the 12 lanes of the macro ``ID`` reads 0xCB7B0C01, or
+0xCB7B0C02 in ECO 1 and ECO 2 of release 3.2.
 
-====== ========= ================================================
+====== ========= ==============================================================
 bits   value     meaning
-====== ========= ================================================
+====== ========= ==============================================================
 31:16  0xCB7B    Cubeb-TRK tag
 15:8   L         main lanes, 12 (0x0C)
-7:0    R         revision, 0x01 up to the base of 3.2, 0x02 in its ECO 1
-====== ========= ================================================
+7:0    R         revision, 0x01 up to the base of 3.2, 0x02 in its ECO 1 and ECO 2
+====== ========= ==============================================================
 
 =================================== ============ ==========================
 release                             ``ID``       read of 0x0015
@@ -227,8 +236,10 @@ more before it takes such an update for a refused one. In ECO 1 of release 3.2
 the cycle of that pulse sees ``RUNNING`` 1 and ``DONE`` 0, a read one cycle
 later ``RUNNING`` 0 and ``DONE`` 1, and every read from the start taken until
 ``DONE`` is cleared sees one of the two set. A stall only stretches the pulse,
-and the start refusal, the code bank check and the stall request still use
-``running`` alone.
+and the start refusal, the code bank check, the ``SURFACE`` check and the stall
+request still use ``running`` alone. A start taken in the cycle of the done
+pulse follows the completion: ``DONE`` and the finished update's edge bits are
+set, and the new update then clears the edge bits.
 
 ``RESULT_SUM`` exists from release 1.1. It is cleared in the core cycle after
 the start is taken, and the search adds each power as it forms it, so the sum
@@ -240,24 +251,25 @@ largest value (section Sizes).
 Where requests meet
 -------------------
 
-========================================================== ===========================================================
-case                                                       outcome
-========================================================== ===========================================================
-``START`` while an update runs                             ``reg_err``; the running update is unchanged
-``START`` with no complete half                            ``reg_err``
-``START`` with NR 0 or over 8, NG 0, or g0 + NG over G     ``reg_err``
-``START`` with ``CODE_CHIP`` over 4,091                    ``reg_err``
-``CODE`` access to the bank of a running update            ``reg_err``; the other bank can be read and written
-``SURFACE`` read while an update runs                      ``reg_err``
-``SURFACE`` write                                          ``reg_err``
-register write during an update                            taken; configuration applies at the next start
-write of 1 to ``DONE`` in the cycle the update completes   the set wins: ``DONE`` stays 1
-epoch with no free half                                    block skipped to the next epoch, ``OVERRUN`` set
-epoch while a block fills                                  block discarded, ``SHORT_BLOCK`` set, new block started
-``START`` in the cycle that a half completes               the order is free: the start sees the half as complete
-                                                           or not, and either outcome above follows
-``ARM`` cleared while a block fills                        the block completes
-========================================================== ===========================================================
+========================================================================= ===========================================================
+case                                                                      outcome
+========================================================================= ===========================================================
+``START`` while an update runs                                            ``reg_err``; the running update is unchanged
+``START`` with no complete half                                           ``reg_err``
+``START`` with NR 0 or over 8, NG 0, or g0 + NG over G                    ``reg_err``
+``START`` with ``CODE_CHIP`` over 4,091                                   ``reg_err``
+``CODE`` access to the bank of a running update                           ``reg_err``; the other bank can be read and written
+``SURFACE`` read while an update runs                                     ``reg_err``
+``SURFACE`` write                                                         ``reg_err``
+register write during an update                                           taken; configuration applies at the next start
+write of 1 to ``DONE`` in the cycle the update completes                  the set wins: ``DONE`` stays 1
+epoch with no free half                                                   block skipped to the next epoch, ``OVERRUN`` set
+epoch while a block fills                                                 block discarded, ``SHORT_BLOCK`` set, new block started
+write of 1 to ``OVERRUN`` or ``SHORT_BLOCK`` in the cycle capture sets it the set wins: the bit stays 1
+``START`` in the cycle that a half completes                              the order is free: the start sees the half as complete
+                                                                          or not, and either outcome above follows
+``ARM`` cleared while a block fills                                       the block completes
+========================================================================= ===========================================================
 
 Resets
 ------
@@ -268,9 +280,13 @@ event                                            outcome
 ``core_rst_n`` low alone                         Every core register returns to its reset value: the update stops,
                                                  both halves are empty, results and status are cleared, and
                                                  ``smp_armed``, ``irq_done`` and ``irq_status`` are 0. The SRAM
-                                                 contents are kept. A register request in flight ends with
-                                                 ``reg_err``. Such a request may still have been performed just
-                                                 before the reset: a register write is then undone by the reset,
+                                                 contents are kept. A request in flight ends with ``reg_err``,
+                                                 unless its ``reg_ack`` rises with the first or second host clock
+                                                 edge after ``core_rst_n`` falls. The core had then performed the
+                                                 request and its answer had crossed to the host side, so the
+                                                 answer is delivered as the core gave it. A request that ends with
+                                                 ``reg_err`` may also have been performed just before the reset. A
+                                                 register write performed in either case is undone by the reset,
                                                  but a ``CODE`` write stays in its SRAM. A request is refused with
                                                  ``reg_err`` until the core's ready state reaches the host side.
                                                  The core leaves reset at the second core clock edge after
@@ -286,7 +302,11 @@ event                                            outcome
                                                  an update continues. A request taken before the reset is performed
                                                  by the core exactly as taken, or not at all, and its answer is
                                                  dropped. The port takes a new request only after 8 host cycles
-                                                 out of reset, so that any answer still in flight has arrived.
+                                                 out of reset, so that any answer still in flight has arrived. A
+                                                 request raised or still held while ``host_rst_n`` is low is then
+                                                 taken as a new request. A master that is not reset with the host
+                                                 side must therefore drop a request that the port took before the
+                                                 reset, or the core performs it again.
 request raised as ``host_rst_n`` rises           A request raised in the first host cycle after the reset is held
                                                  by the protocol and answered normally once the port takes it.
 request raised as ``core_rst_n`` rises           A request raised in the first host cycle after the reset ends

@@ -10,7 +10,7 @@ and raises ``irq_done``. The block is one flat hard macro, ``cubeb_trk``, on
 IHP SG13G2, clocked at 122.76 MHz.
 
 This document is the specification. Ports, registers and the outcome of
-colliding requests are in the interface guide (doc/interface.rst). Every number
+colliding requests are in the interface guide. Every number
 that a test needs is given once, here or there. The reference model in
 ``model/`` implements this document bit for bit.
 
@@ -54,7 +54,8 @@ replay and wipe-off pipeline), the FFT of the last slot (32 (L + 2) steps plus
 its 39-step latency), the cross reads and three 8-step divisions. The search
 takes each power as the FFT writes it back, so it adds no scan of its own. At
 L = 12 this is about 560 cycles, inside the 1,500 that the sustained-workload
-target allows.
+target allows. An update's length is counted in core cycles from the rise of
+``reg_req`` for its ``START`` to the rise of ``irq_done``.
 
 A full grid searches 8 G passes of L main lanes, which makes 384 lane passes
 at either lane count (32 passes of 12 lanes, or 48 passes of 8 lanes at L = 8,
@@ -381,7 +382,8 @@ with no skid buffer. Capture and the register port never stall. The request
 comes from the stall generator, only while an update runs: a 16-bit Galois LFSR
 with the feedback mask 0xB400, seeded from ``STALL.SEED`` at start (a seed of 0
 is taken as 1), steps once in every cycle of the update, and a stall is
-requested in each cycle in which its low 8 bits are below ``STALL.DENSITY``.
+requested, while ``STALL.ENABLE`` is 1, in each cycle in which its low 8 bits
+are below ``STALL.DENSITY``.
 A density of 0 never stalls and 255 stalls in 255 of 256 steps on average.
 
 The stall register is cloned, one copy for each region (replay, lanes, FFT,
@@ -406,10 +408,11 @@ blocks only, so a block already filling completes, but an epoch that arrives
 while it fills and ``ARM`` is 0 discards it (``SHORT_BLOCK``) and starts none.
 
 A start takes the newest complete half and marks it in use until the update is
-done; the half is then empty. A start with no complete half, with an update
-running, or with a pass setting out of range is refused with ``reg_err``.
-Configuration registers are copied at start, so writes during an update apply
-to the next one.
+done; the half is then empty, from the cycle in which ``DONE`` is set. A start
+with no complete half, with an update running, or with a pass setting out of
+range is refused with ``reg_err``. Configuration registers (``STALL`` and the
+carrier, code and pass registers) are copied at start, so writes during an
+update apply to the next one.
 
 Memories
 --------
