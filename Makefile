@@ -204,10 +204,11 @@ views-check:
 
 # Rebuild release 1.0 from the RTL to the GDS, apply ECO 1 to it, lay out the
 # compact derivative, the speed grade, the low-power speed grade and its
-# spare-cell base, apply the metal-only ECO to the base, prove the low-power
-# grade's gated copy against the 1.1 RTL, and run the seven sign-offs and the
-# project's own checks on the seven layouts, with the crosstalk timing of the
-# last five. Every step runs, and any failure fails the target at the end.
+# spare-cell base, apply the two metal-only ECOs in turn to the base, prove
+# the low-power grade's gated copy against the 1.1 RTL, and run the eight
+# sign-offs and the project's own checks on the eight layouts, with the
+# crosstalk timing of the last six. Every step runs, and any failure fails the
+# target at the end.
 SIGNOFF_OUT := build/signoff/full
 signoff:
 	$(MAKE) --no-print-directory synth floorplan place cts grt route route-repair finish views
@@ -217,12 +218,14 @@ signoff:
 	$(MAKE) --no-print-directory fast-lp-synth fast-lp fast-lp-views
 	$(MAKE) --no-print-directory spare-synth spare spare-views spare-map
 	$(MAKE) --no-print-directory spare-metal1-synth spare-metal1 spare-metal1-views
+	$(MAKE) --no-print-directory spare-metal2-synth spare-metal2 spare-metal2-views
 	@status=0; \
 	for target in final-checks fourstate scan-shift signoff-run eco1-checks eco1-signoff-run \
 	  compact-checks compact-signoff-run compact-crosstalk fast-signoff-run fast-checks fast-crosstalk \
 	  fast-lp-gated-proof fast-lp-signoff-run fast-lp-checks fast-lp-crosstalk \
 	  spare-signoff-run spare-checks spare-views-check spare-metal1-signoff-run spare-metal1-checks \
-	  spare-metal1-views-check spare-metal1-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench \
+	  spare-metal1-views-check spare-metal1-crosstalk spare-metal2-signoff-run spare-metal2-checks \
+	  spare-metal2-views-check spare-metal2-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench \
 	  spare-code-hold-bench mutant-proofs; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
@@ -234,6 +237,7 @@ signoff:
 	python3 scripts/signoff_figures.py $(LP_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
 	python3 scripts/signoff_figures.py $(SPARE_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
 	python3 scripts/signoff_figures.py $(SPARE_METAL1_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
+	python3 scripts/signoff_figures.py $(SPARE_METAL2_SIGNOFF_OUT)/report.json update_overhead_cycles power_mw || status=1; \
 	git diff --exit-code -- $(SPARE_MAP) || { echo "FAIL  the spare map differs from the committed one"; status=1; }; \
 	exit $$status
 
@@ -1026,6 +1030,116 @@ spare-metal1-crosstalk:
 .PHONY: spare-metal1-synth spare-map spare-metal1-views spare-metal1-views-check spare-views-compare \
   spare-metal1-checks spare-metal1-signoff-run spare-metal1-crosstalk
 
+# Metal-only ECO 2 on ECO 1: the code SRAMs' enables, address and data, the
+# active code bank and the register port's pin registers of write flag,
+# address and data lose their asynchronous clear. Its patches (eco/spare-metal2)
+# apply to a copy of ECO 1's copy; the layout is a script on ECO 1's routed
+# database.
+SPARE_METAL2_DIR := build/spare_metal2
+SPARE_METAL2_SOURCE := $(SPARE_METAL2_DIR)/source
+SPARE_METAL2_PATCHES = $(sort $(wildcard eco/spare-metal2/*.patch))
+spare-metal2-source: spare-metal1-source
+	rm -rf $(SPARE_METAL2_SOURCE)
+	mkdir -p $(SPARE_METAL2_DIR)
+	cp -r $(SPARE_METAL1_SOURCE) $(SPARE_METAL2_SOURCE)
+	@for patch in $(SPARE_METAL2_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(SPARE_METAL2_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(SPARE_METAL2_SOURCE) --flow-config flow/spare.mk --flow-sdc $(LP_SDC) \
+	  --core-period 7.636 > $(SPARE_METAL2_DIR)/design.json
+
+spare-metal2-bench: spare-metal2-source
+	signoff run signoff/cubeb_trk_spare_metal2.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/spare-metal2-bench
+
+# Metal-only ECO 2's layout stage and mask comparison
+include flow/eco_spare_metal2.mk
+
+# Synthesize ECO 2's copy, the netlist that the sign-off proves its RTL by
+spare-metal2-synth: spare-metal2-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=spare_metal2 FLOW_CONFIG=flow/spare.mk SDC_DIR=$(FAST_SDC_DIR) \
+	  FLOW_SDC=$(LP_SDC) DESIGN_FILES="$(call LP_FILES,$(SPARE_METAL2_DIR)/design.json)" synth
+
+# Write ECO 2's hand-off views, check them as a chip reads them and compare
+# their port timing with the flat block on its sign-off parasitics
+SPARE_METAL2_VIEW_DIR := $(PROJECT)/build/views-spare-metal2
+SPARE_METAL2_SIGNOFF_OUT := build/signoff/spare-metal2
+spare-metal2-views:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SPARE_METAL2_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  VIEW_DIR=$(SPARE_METAL2_VIEW_DIR)
+
+spare-metal2-views-check:
+	$(MAKE) --no-print-directory views-check FLOW_VARIANT=$(SPARE_METAL2_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  VIEW_DIR=$(SPARE_METAL2_VIEW_DIR) VIEWS_CHECK_DIR=$(PROJECT)/build/views-check-spare-metal2 \
+	  SIGNOFF_PARASITICS=$(PROJECT)/$(SPARE_METAL2_SIGNOFF_OUT)/parasitics VIEWS_COMPARE_ARGS="--core-period 7.636"
+
+# Check that no register in front of a code SRAM's enable, address or data
+# pins, and none in front of the register port's hold registers, is cleared
+# by a reset, on a netlist; RESET_CLEAR_NETLIST names it
+RESET_CLEAR_NETLIST ?= $(SPARE_METAL2_RESULTS)/6_final.v
+reset-clear-check:
+	python3 scripts/reset_clear_check.py $(RESET_CLEAR_NETLIST)
+
+# Run the project's own checks on ECO 2's layout, as on ECO 1's, with the
+# reset clear check on its synthesised and final netlists
+spare-metal2-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CONFIG=flow/spare.mk CHECK_DEF=$(SPARE_METAL2_RESULTS)/6_final.def \
+	  CHECK_ARGS="--layout compact --pin-order $(LP_PIN_REFERENCE)" || status=1; \
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_METAL2_RESULTS)/6_final.def SPARE_CHECK_ARGS=--eco \
+	  REVISION=0x02 REVISION_RESULTS=$(SPARE_METAL2_RESULTS) REVISION_STAGES="1_2_yosys.v 6_final.def 6_final.v" || status=1; \
+	$(MAKE) --no-print-directory spare-keep SPARE_KEEP_ODB=$(SPARE_METAL2_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory chain-check FLOW_VARIANT=$(SPARE_METAL2_VARIANT) CHECK_ODB=$(SPARE_METAL2_RESULTS)/6_final.odb \
+	  CHECK_CHAIN_LENGTHS="$(SPARE_CHAIN_LENGTHS)" || status=1; \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(SPARE_METAL2_RESULTS)/6_final.v \
+	  FOURSTATE_BUILD=$(PROJECT)/build/fourstate-spare-metal2 FOURSTATE_RTL=$(PROJECT)/$(SPARE_METAL2_SOURCE)/rtl \
+	  FOURSTATE_DESIGN=$(PROJECT)/$(SPARE_METAL2_DIR)/design.json || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(SPARE_METAL2_RESULTS)/6_final.v \
+	  SCAN_SHIFT_BUILD=build/scan_shift-spare-metal2 || status=1; \
+	$(MAKE) --no-print-directory reset-width SDC_DIR=$(FAST_SDC_DIR) RESET_PULSE_NETLIST=$(SPARE_METAL2_RESULTS)/6_final.v \
+	  RESET_PULSE_PARASITICS=$(PROJECT)/$(SPARE_METAL2_SIGNOFF_OUT)/parasitics RESET_PULSE_BUILD=build/reset_pulse-spare-metal2 \
+	  RESET_WIDTH_ARGS="--core-period 7.636" || status=1; \
+	$(MAKE) --no-print-directory reset-clear-check RESET_CLEAR_NETLIST=$(SPARE_METAL2_RESULTS)/1_2_yosys.v || status=1; \
+	$(MAKE) --no-print-directory reset-clear-check RESET_CLEAR_NETLIST=$(SPARE_METAL2_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-clear-check-bad || status=1; \
+	$(MAKE) --no-print-directory spare-metal2-masks || status=1; \
+	exit $$status
+
+# See the reset clear check fail on ECO 1's final netlist, which has both
+# races, and on a copy of ECO 2's with one pin register's clear put back
+reset-clear-check-bad:
+	RESET_CLEAR_BAD=$(SPARE_METAL1_RESULTS)/6_final.v RESET_CLEAR_GOOD=$(SPARE_METAL2_RESULTS)/6_final.v \
+	  BUILD_DIR=build/reset-clear-tests bash tests/spare/reset_clear.sh
+
+# For CI: synthesise ECO 2's copy and run the reset clear tests with its
+# netlist as the mended one and the base's netlist of CI, which has both
+# races, as the unmended one
+reset-clear-ci: spare-metal2-synth
+	RESET_CLEAR_BAD=$(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk/spare-ci/1_2_yosys.v \
+	  RESET_CLEAR_GOOD=$(SPARE_METAL2_RESULTS)/1_2_yosys.v BUILD_DIR=build/reset-clear-tests-ci bash tests/spare/reset_clear.sh
+
+# Run its sign-off; pass --record or --release in SPARE_METAL2_SIGNOFF_ARGS
+SPARE_METAL2_SIGNOFF_ARGS ?=
+spare-metal2-signoff-run:
+	$(PINNED) signoff run signoff/cubeb_trk_spare_metal2.toml -j $(THREADS) --out $(SPARE_METAL2_SIGNOFF_OUT) \
+	  $(SPARE_METAL2_SIGNOFF_ARGS)
+
+# Time setup and hold with crosstalk through the pins that ECO 2 moved, on
+# ECO 1 and on ECO 2, each on its own sign-off parasitics
+SPARE_METAL2_PINS = $(SPARE_METAL2_RESULTS)/eco_pins.txt
+spare-metal2-crosstalk:
+	@test -s $(SPARE_METAL2_PINS) || { echo "FAIL no list of the ECO's pins in $(SPARE_METAL2_PINS)"; exit 1; }
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_METAL1_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-metal1-through XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_METAL1_SIGNOFF_OUT)/parasitics \
+	  XTALK_THROUGH="$$(tr '\n' ' ' < $(SPARE_METAL2_PINS))"
+	$(MAKE) --no-print-directory crosstalk FLOW_VARIANT=$(SPARE_METAL2_VARIANT) SDC_DIR=$(FAST_SDC_DIR) \
+	  XTALK_DIR=$(PROJECT)/build/crosstalk-spare-metal2 XTALK_SPEF_DIR=$(PROJECT)/$(SPARE_METAL2_SIGNOFF_OUT)/parasitics \
+	  XTALK_THROUGH="$$(tr '\n' ' ' < $(SPARE_METAL2_PINS))"
+
+.PHONY: spare-metal2-source spare-metal2-bench spare-metal2-synth spare-metal2-views spare-metal2-views-check \
+  reset-clear-check reset-clear-check-bad reset-clear-ci spare-metal2-checks spare-metal2-signoff-run spare-metal2-crosstalk
+
 # ECO 1's status test on the base
 include tests/spare/status.mk
 include tests/spare/code_hold.mk
@@ -1062,7 +1176,8 @@ power-estimate:
 	  $(PINNED) $(VIEW_TOOL) -exit -no_splash -threads $(THREADS) scripts/power_estimate.tcl > $(ESTIMATE_LOG) 2>&1; \
 	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
-ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels spare-code-hold-bench mutant-proofs
+ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels reset-clear-ci spare-code-hold-bench \
+  mutant-proofs
 
 # The derived levels' CI steps side by side, each on cores of its own: the
 # compact derivative, the speed grade, the low-power speed grade and the
