@@ -41,8 +41,9 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Check that every net is annotated
-# The outputs of unused spare cells and of the idle tie cell of each revision
-# bit are open, so have no parasitics; a used one has a wire and is annotated
+# The outputs of unused spare cells, of the idle tie cell of each revision bit
+# and of a reset buffer whose loads a metal ECO took away are open, so have
+# no parasitics; a used one has a wire and is annotated
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -50,6 +51,18 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read report_parasitic_annotation"
 }
+proc open_output {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        return 1
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
+}
+
 set bare 0
 set open_spares 0
 set section ""
@@ -59,6 +72,8 @@ foreach line [split $annotation "\n"] {
     set pin [string trim $line]
     if {$section ne "bare" || $pin eq ""} continue
     if {[string match spare_* $pin] || [string match {u_registers.u_revision.g_bit*} $pin]} {
+        incr open_spares
+    } elseif {[open_output $pin]} {
         incr open_spares
     } else {
         incr bare
@@ -70,7 +85,7 @@ if {$bare + $open_spares != $listed} {
 if {$bare || $partial} {
     error "$bare drivers without parasitics and $partial with only some in $spef"
 }
-puts "every driver has parasitics, apart from $open_spares open outputs of unused spare and revision tie cells"
+puts "every driver has parasitics, apart from $open_spares open outputs of unused spare and revision tie cells and unloaded buffers"
 
 proc ns {time} { format %.4f [sta::time_sta_ui $time] }
 proc name {object} { get_full_name $object }
