@@ -310,10 +310,10 @@ if {[llength $failures]} {
     error "eco: [join $failures {, }]"
 }
 
-# List the pins that the ECO moved and the drivers of the reset nets that
-# lost them, for the crosstalk check through them
+# List the drivers of the reset nets that lost pins, for the crosstalk check
+# through them; the moved pins themselves sit on tie nets and have no path
 set pin_file [open $results/eco_pins.txt w]
-puts $pin_file [join [concat [lmap name [dict keys $choice] {expr {"$name/RESET_B"}}] $reset_drivers] "\n"]
+puts $pin_file [join $reset_drivers "\n"]
 close $pin_file
 
 write_db $results/6_1_fill.odb
