@@ -523,8 +523,8 @@ What a chip must do differently from 3.0:
 * Nothing else changes: outline, pins, supply straps, feed points, clock,
   port budgets and the fill and antenna advice are those of 3.0.
 
-Release 3.2, the spare-cell base and ECO 1
-------------------------------------------
+Release 3.2, the spare-cell base, ECO 1 and ECO 2
+-------------------------------------------------
 
 The base (``cubeb_trk_spare``) has the function, clock, outline, pins, pin
 order, supply straps and feed points of 3.1, and reads ``ID`` 0xCB7B0C01.
@@ -545,4 +545,13 @@ outputs open. ECO 1 uses ``spare_30_or2``; its map row still reads ``no``,
 because the map is written from the base. For a spare flop in a stalled
 region, take the region's gated clock or one of the spare clock gates with
 the region's ``~stall`` in its enable, or the flop loads in a stalled cycle.
-For the next metal fix, start from ECO 1's routed database, not the base's.
+For the next metal fix, start from ECO 2's routed database.
+
+ECO 2 (``cubeb_trk_spare-metal2``) changes only wires and vias of ECO 1, on
+Metal1 to Metal3 with Via1 and Via2, and reads the same ``ID``. It takes 78
+registers off the resets, so a core reset no longer disturbs a ``CODE`` write
+and a host reset no longer changes a request that the port takes. The core
+reset tree drives 873 reset pins and the host tree 44, and the reset pulse
+widths that the guide states still hold (``make spare-metal2-checks``). Use
+the models in ``views-spare-metal2/``, which are within 2% of the period of
+the flat block at every port check.

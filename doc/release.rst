@@ -1,6 +1,26 @@
 Releases
 ========
 
+ECO 2 on release 3.2 ECO 1
+--------------------------
+
+ECO 2, ``cubeb_trk_spare-metal2``, is a metal-only change of 3.2's ECO 1 that
+takes 78 registers off the resets: the register file's code SRAM enables,
+address and data, the sequencer's copy of the code bank, and the register
+port's pin registers of write flag, address and data. A core reset can then
+no longer change a code SRAM's address or data inside its hold window after a
+write, and a host reset can no longer change a request in the edge at which
+the port takes it. Every earlier layout, 1.0 to 3.2 ECO 1, carries both races.
+The function is otherwise ECO 1's, and ``ID`` reads 0xCB7B0C02 as on ECO 1.
+
+ECO 2 is a stage on ECO 1's routed database (``make spare-metal2``) with the
+patch of ``eco/spare-metal2/``. It adds, removes, moves and resizes no cell,
+reroutes 34 nets and changes Metal1 to Metal3 with Via1 and Via2 alone. Run
+spare-metal2-signoff-1 gave SIGNOFF PASS with the spare-cell base's limits,
+with setup +0.355 ns, hold +0.069 ns and 10.98 mW as ECO 1
+(``runs/spare-metal2.rst``). It has had no release run. Its views are in
+``views-spare-metal2/``.
+
 Release 3.2
 -----------
 

@@ -144,6 +144,13 @@ fill-spare             fill, density, base   --        --        --        --   
 fill-spare-metal1      fill, density, ECO 1  --        --        --        --         9 d   --
 release-7              3.2, map header fails +0.264    0.000     +0.063    --         0     1,608,110
 release-8              release 3.2, 7 levels +0.264    0.000     +0.063    --         0     1,608,110
+spare-metal2, try 1    ECO, neighbours moved --        --        --        --         --    --
+spare-metal2, try 2    ECO, Metal4 changed   --        --        --        --         0 r   --
+spare-metal2, try 3    ECO, tie nets shorted --        --        --        --         10 r  --
+spare-metal2-1         ECO 2, 34 nets        --        --        --        --         0 r   1,608,110
+spare-metal2-signoff-1 ECO sign-off, PASS    +0.355    0.000     +0.069    --         0     1,608,110
+spare-metal2-crosstalk crosstalk, ECO 1, 2   +0.204 x  --        +0.058 x  --         --    --
+spare-metal2-views     views, ECO 2          --        --        --        --         --    --
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -223,3 +230,4 @@ Records:
 * ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 (runs antenna-spare and antenna-spare-metal1).
 * ``fill-spare.rst``: the kit's fill and density rules on copies of the final GDS of both layouts of release 3.2 (runs fill-spare and fill-spare-metal1).
 * ``release-32.rst``: release 3.2, ``make signoff`` with ``--release`` on the seven configurations from a clean checkout, its first run that failed on the spare map's header, and the table against release 3.1 (runs release-7 and release-8).
+* ``spare-metal2.rst``: ECO 2 on ECO 1, which takes the registers in front of the code SRAMs' write inputs and of the hold registers off the resets, the routing methods tried, its masks, its sign-off, the reset clear check failing on ECO 1 and the timing through the changed reset nets (runs spare-metal2-1, spare-metal2-signoff-1, spare-metal2-crosstalk and spare-metal2-views).

@@ -111,3 +111,19 @@ cubeb_trk_spare-metal1,synth_cells,29719
 cubeb_trk_spare-metal1,timed_endpoints,41324
 cubeb_trk_spare-metal1,update_overhead_cycles,567
 cubeb_trk_spare-metal1,wire_length_um,1.89098e+06
+cubeb_trk_spare-metal2,bench_update_cycles,262711
+cubeb_trk_spare-metal2,bench_update_passes,32
+cubeb_trk_spare-metal2,cell_area_um2,651241
+cubeb_trk_spare-metal2,core_area_um2,2.1418e+06
+cubeb_trk_spare-metal2,die_area_um2,2.20652e+06
+cubeb_trk_spare-metal2,excepted_endpoints,4230
+cubeb_trk_spare-metal2,exceptions,17
+cubeb_trk_spare-metal2,hold_slack_ns,0.069494
+cubeb_trk_spare-metal2,max_delays_ns,7.636
+cubeb_trk_spare-metal2,period_ns,7.636
+cubeb_trk_spare-metal2,power_mw,10.9782
+cubeb_trk_spare-metal2,setup_slack_ns,0.35459
+cubeb_trk_spare-metal2,synth_cells,29733
+cubeb_trk_spare-metal2,timed_endpoints,41102
+cubeb_trk_spare-metal2,update_overhead_cycles,567
+cubeb_trk_spare-metal2,wire_length_um,1.8917e+06

@@ -9,7 +9,9 @@ parabolic interpolation around the power peak. The block is one flat hard
 macro, `cubeb_trk`, on IHP SG13G2 at 122.76 MHz, with about 29,000 cells and
 eight SRAMs. Its speed grade (release 3.0) runs the same macro at 130.96 MHz,
 release 3.1 runs it at that clock with half the power, and release 3.2 lays
-3.1 out again with spare cells and makes a first fix in metal alone.
+3.1 out again with spare cells and makes a first fix in metal alone. ECO 2, a
+second metal fix on 3.2's ECO 1, takes the registers in front of the code
+SRAMs' write inputs and of the register port's hold registers off the resets.
 
 <img src="runs/fast-lp.png" width="480" alt="Routed layout of cubeb_trk_fast_lp, release 3.1">
 
@@ -28,12 +30,20 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
+| ECO 2 on 3.2 ECO 1 (not released) | the code SRAMs' enables, address and data, the active code bank and the register port's pin registers of write flag, address and data taken off the resets (`cubeb_trk_spare-metal2`), the rest as 3.2 ECO 1, `ID` 0xCB7B0C02 | `make spare-metal2-synth spare-metal2` on ECO 1's routed database | run spare-metal2-signoff-1, commit a69b965, SIGNOFF PASS |
 | 3.2 | a spare-cell base of 3.1 with a metal-programmable revision field (`cubeb_trk_spare`), and ECO 1 on it in metal alone: `STATUS.RUNNING` reads `running` or `done`, `ID` 0xCB7B0C02 (`cubeb_trk_spare-metal1`) | `make spare-synth spare`, then `make spare-metal1` on the base's routed database | run release-8, commit 8dccc39, SIGNOFF PASS on all seven configurations |
 | 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run release-6, commit 1745445, SIGNOFF PASS on all five configurations |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
 | 2.0 | the function of 1.1 in three quarters of the die: 1,758.24 x 1,254.96 um, the same pins in the same order | `make compact-synth compact`, its own floorplan and pin scripts | run release-4, commit 3d8755e, SIGNOFF PASS on all three configurations |
 | 1.1 | adds `RESULT_SUM`, the sum of the update's searched powers, by a functional ECO on the 1.0 layout | `make eco1` on the 1.0 database | run release-3, commit 857f73e, SIGNOFF PASS on both configurations |
 | 1.0 | the tracker | `make synth` to `make finish` | run release-1, commit 0200168, SIGNOFF PASS |
+
+ECO 2 is the only layout that carries the mend of two reset races
+(runs/spare-metal2.rst). Every released layout, 1.0 to 3.2 ECO 1, carries
+both: a core reset during a `CODE` write can write another word of the code
+bank, and a host reset at the edge that takes a request can hand the core a
+changed request. Each is a race of under a nanosecond, which neither a
+zero-delay simulation nor the sign-off sees.
 
 `make signoff` from a clean checkout rebuilds the 1.0 layout (the same DEF as
 release-1), applies ECO 1 of 1.1 to it (the same DEF as eco1-5), lays out the
@@ -42,17 +52,18 @@ the speed grade from the same copy synthesised for 7.636 ns (the same DEF as
 fast-1), the low-power speed grade from that copy with the patches of
 `eco/lp/` (the same DEF as fast-lp-3) and the spare-cell base from that copy
 with the patches of `eco/spare/`, applies 3.2's ECO 1 to the base's routed
-database, proves the low-power grade's gated copy against the 1.1 RTL, writes
-the views of all seven and the spare map, and runs the sign-off command on the
-seven configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
+database and ECO 2 to ECO 1's, proves the low-power grade's gated copy against
+the 1.1 RTL, writes the views of all eight and the spare map, and runs the
+sign-off command on the eight configurations (`signoff/cubeb_trk.toml`, `signoff/cubeb_trk_eco1.toml`,
 `signoff/cubeb_trk_compact.toml`, `signoff/cubeb_trk_fast.toml`,
-`signoff/cubeb_trk_fast_lp.toml`, `signoff/cubeb_trk_spare.toml` and
-`signoff/cubeb_trk_spare_metal1.toml`) and the project's own checks on the
-seven layouts: the floorplan and chain checks, the four-state reset run, the
+`signoff/cubeb_trk_fast_lp.toml`, `signoff/cubeb_trk_spare.toml`,
+`signoff/cubeb_trk_spare_metal1.toml` and
+`signoff/cubeb_trk_spare_metal2.toml`) and the project's own checks on the
+eight layouts: the floorplan and chain checks, the four-state reset run, the
 scan shift through all eight chains, the throughput figure, from 2.0 on the
 crosstalk timing with a floor of zero, from 3.0 on the reset widths at their
-period, on the two 3.2 layouts the spare and revision checks, the views
-against the flat block and ECO 1's masks, and the bench tests that must fail
+period, on the two 3.2 layouts and ECO 2 the spare and revision checks, the views
+against the flat block and the ECOs' masks, on ECO 2 the reset clear check, and the bench tests that must fail
 (ECO 1's status test on the base, review row P1's bad gate, a code bank 1
 read register that loads in held cycles) and the proofs behind the surviving
 mutants. The release notes are in
@@ -70,9 +81,38 @@ the power recovery's are [runs/power-split.rst](runs/power-split.rst),
 [runs/spare-metal1.rst](runs/spare-metal1.rst),
 [runs/antenna-spare.rst](runs/antenna-spare.rst),
 [runs/fill-spare.rst](runs/fill-spare.rst) and
-[runs/release-32.rst](runs/release-32.rst).
+[runs/release-32.rst](runs/release-32.rst), and ECO 2's is
+[runs/spare-metal2.rst](runs/spare-metal2.rst).
 
 ## Targets and results
+
+ECO 2 on 3.2 ECO 1 (`cubeb_trk_spare-metal2`) is signed off by run
+spare-metal2-signoff-1: `make spare-metal2-signoff-run` with `--record` on the
+layout of commit a69b965 (DEF md5 e85b75fc, which the stage of commit cf08cc0
+rebuilds), every check with the kit's extra DRC rules, **SIGNOFF PASS** with
+the spare-cell base's limits, 0 cells added, removed, moved or resized and 34
+nets rerouted (at most 37). It moves the reset pins of 78 registers to tie-high
+nets in Metal1 to Metal3 with Via1 and Via2, and holds Via3 and everything
+above as ECO 1 has them. The project's checks pass on it, the reset clear
+check among them, which fails on ECO 1's and the base's netlists, and its
+crosstalk floor holds (+0.204 ns setup, +0.058 ns hold). ECO 2 has had no
+release run. Open for ECO 2, besides the items of 3.2 below:
+
+* The hold registers still load under a condition that a host reset clears.
+  A clear of `host_req_q` that reaches their load condition inside its setup
+  window, with `forward_q` rising and cleared late, can still let some hold
+  bits load and others keep the last request; the mend takes the reset off
+  the data, not off that window.
+* The check is structural; no timed simulation with a reset inside the
+  window was run.
+* ECO 2 reads the same `ID` as ECO 1 (revision 0x02), which the locked bench
+  reads, so software cannot tell them apart.
+* The stricter antenna deck and the fill trial were not run on its GDS, and
+  it is not in CI apart from the synthesis of its copy and the reset clear
+  tests on that netlist.
+
+The changed nets are drawn in [runs/spare-metal2.png](runs/spare-metal2.png)
+(`make spare-metal2-picture`).
 
 Release 3.2, the spare-cell base and its ECO 1, is commit 8dccc39. `make
 signoff` with `--release` on all seven configurations (`SIGNOFF_ARGS`,
@@ -178,25 +218,25 @@ sign-off command does not judge;
 limits; the derivative's, the speed grade's and the low-power speed grade's
 die goal is in their own locked limits, and so is 3.1's power goal.
 
-| target (requirements) | 3.2 base (spare-signoff-2) | 3.2 ECO 1 (spare-metal1-signoff-1) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
-|---| --- | --- | --- |---|---|---|---|
-| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.355 ns (func, capture), +3.608 ns (shift) | +0.355 ns (func, capture), +3.608 ns (shift) | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
-| hold at slow and fast, every mode, 50 ps uncertainty | +0.069 ns (fast corner) | +0.069 ns | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
-| setup uncertainty 3% of each period | as 3.0 | as 3.0 | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
-| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | met in the sign-off; port registers within 0.169 ns of the mean clock arrival (`smp_armed`) | the same | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
-| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.1, the outline, pins and order of 2.0 | the same, frozen | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
-| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | DRC with the kit's deck (862 rules) and LVS clean, no antenna violation; stricter antenna deck clean (antenna-spare) | the same (antenna-spare-metal1); Metal5, Via4, TopMetal1 and TopVia1 frozen | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
-| static IR drop 3% per rail | 0.072% on VDD, 0.065% on VSS at 11.0 mW | the same | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
-| power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.98 mW (at most 11.5) | 10.98 mW | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
-| sustained workload: P passes within P x 8,192 + 1,500 cycles | 567 over P x 8,192 | the same | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
-| random stalls leave every result bit-exact | the same | the same | the same | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
-| results bit-exact against the model | the same | the same | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
-| about 32,000 cells | 29,528 synthesized and 16 revision tie cells; 36,911 placed design cells and 981 spare cells in 53 clusters | the same cells, one spare OR gate in use | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
-| testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | the same | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
-| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20; the six survivors' arguments proved (`make mutant-proofs`) | the same | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
-| hand-off views at both corners, every mode | `views-spare/`, within 2% of the flat block at all 1,400 port checks | `views-spare-metal1/`, the same | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
-| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | 0 cells added, removed, moved or resized, 9 nets rerouted (at most 12) | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
-| masks that an ECO changes | -- | Metal1 to Metal4 with Via1 to Via3 (runs/spare-metal1.rst) | -- | -- | -- | -- | -- |
+| target (requirements) | 3.2 base (spare-signoff-2) | 3.2 ECO 1 (spare-metal1-signoff-1) | ECO 2 on 3.2 ECO 1 (spare-metal2-signoff-1) | 3.1 (fast-lp-signoff-1) | 3.0 (fast-signoff-2) | 2.0 (compact-signoff-2) | 1.1 (eco1-signoff-1) | 1.0 (signoff-4) |
+|---| --- | --- |  ---  | --- |---|---|---|---|
+| core clock 122.76 MHz (8.146 ns); 3.0 and 3.1: 130.944 MHz (7.636 ns); setup at slow 1.08 V 125 C with 5% OCV, every mode | +0.355 ns (func, capture), +3.608 ns (shift) | +0.355 ns (func, capture), +3.608 ns (shift) | +0.355 ns (func, capture), +3.608 ns (shift) | +0.359 ns (func, capture), +3.144 ns (shift) | +0.264 ns (func, capture), +2.983 ns (shift) | +0.727 ns (func, capture), +3.345 ns (shift) | +0.727 ns, +2.356 ns (shift) | +0.727 ns, +2.556 ns (shift) |
+| hold at slow and fast, every mode, 50 ps uncertainty | +0.069 ns (fast corner) | +0.069 ns | +0.069 ns | +0.070 ns (fast corner) | +0.063 ns (fast corner) | +0.078 ns | +0.076 ns | +0.076 ns |
+| setup uncertainty 3% of each period | as 3.0 | as 3.0 | as 3.0 | as 3.0 | 0.230 ns core, 0.6 ns host, 1.2 ns shift | 0.245 ns core, 0.6 ns host, 1.2 ns shift, in every mode's constraints | the same | the same |
+| port budgets: `smp_` 65%, `irq_` 45%, `scan_` 40% of the core period, `reg_` 8 ns outside | met in the sign-off; port registers within 0.169 ns of the mean clock arrival (`smp_armed`) | the same | the same | 4.964, 3.437, 3.055 ns: met; 0.167 ns | 4.964, 3.437, 3.055 ns: met; port registers within 0.117 ns of the mean clock arrival | 5.3, 3.7, 3.3 ns: met; 0.122 ns | met; 0.109 ns | met; 0.106 ns |
+| die: at most 2,942,268 um2 (1.0, 1.1), at most 2,206,700 um2 at 1.4:1 (2.0, 3.0, 3.1) | as 3.1, the outline, pins and order of 2.0 | the same, frozen | the same, frozen | as 3.0, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, the outline, pins and order of 2.0 | 1,758.24 x 1,254.96 um = 2,206,521 um2, 1.401:1, pins on their 1.0 edges in their 1.0 order | 2,021.76 x 1,455.30 um = 2,942,267 um2, frozen outline, pins and pin order | the same |
+| routing on Metal1 to TopMetal1, TopMetal2 left to the chip | DRC with the kit's deck (862 rules) and LVS clean, no antenna violation; stricter antenna deck clean (antenna-spare) | the same (antenna-spare-metal1); Metal5, Via4, TopMetal1 and TopVia1 frozen | the same; Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 frozen; stricter antenna deck not run | the same; stricter antenna deck clean (antenna-fast-lp) | no wire on TopMetal2; DRC with the kit's extra rules and LVS clean, no antenna violation; global route without overflow | the same | the same; stricter antenna deck clean (antenna-eco1) | the same (antenna-2) |
+| static IR drop 3% per rail | 0.072% on VDD, 0.065% on VSS at 11.0 mW | the same | the same | 0.073% on VDD, 0.069% on VSS at 10.9 mW | 0.113% on VDD, 0.124% on VSS at 22.2 mW, 92 feed points a rail (estimates) | 0.127%, 0.126% at 20.5 mW | 0.128%, 0.096% at 21.2 mW | 0.13%, 0.09% at 20.9 mW |
+| power of the sustained workload (3.1: at most 16.6 mW, a quarter below 3.0) | 10.98 mW (at most 11.5) | 10.98 mW | 10.98 mW | 10.87 mW (3.0 measured again with the same sign-off version: 22.17 mW) | 22.17 mW | 20.49 mW | 21.2 mW | 20.9 mW |
+| sustained workload: P passes within P x 8,192 + 1,500 cycles | 567 over P x 8,192 | the same | the same | the same (2.006 ms) | 262,711 cycles for 32 passes, 567 over P x 8,192 (2.006 ms) | the same (2.140 ms) | the same | the same |
+| random stalls leave every result bit-exact | the same | the same | the same | the same | bit-exact, `RESULT_SUM` too, at densities 30, 128, 240 and 250 of 256 | the same | the same | bit-exact |
+| results bit-exact against the model | the same | the same | the same | the same | every case file, results, sum and surface probes; the case `bound` reaches the largest sum, 204,472,320 | the same | the same | every case file |
+| about 32,000 cells | 29,528 synthesized and 16 revision tie cells; 36,911 placed design cells and 981 spare cells in 53 clusters | the same cells, one spare OR gate in use | 29,733 synthesized; the placed cells of ECO 1, no spare added to those in use | 29,637 synthesized (72 clock gates), 36,949 placed | 28,877 synthesized for 7.636 ns (the patched copy), 36,409 placed | 28,900, 35,586 | 28,900, 35,676 | 28,642, 35,372 |
+| testbench coverage 90% of lines and branches | 99.4% of lines, 95.1% of branches | the same | 99.4% of lines, 95.0% of branches | 99.4% of lines, 95.1% of branches | 99.5% of lines, 98.0% of branches | the same | the same | the same (bench-3) |
+| mutants: 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20; the six survivors' arguments proved (`make mutant-proofs`) | the same | 27 of 30, 17 of 20; five survivors, those of ECO 1 but the code bank without a reset | 27 of 30, 17 of 20 | 28 of 30, 19 of 20 | the same | the same | the same (bench-3) |
+| hand-off views at both corners, every mode | `views-spare/`, within 2% of the flat block at all 1,400 port checks | `views-spare-metal1/`, the same | `views-spare-metal2/`, within 2% of the flat block at all 1,400 port checks | `views-fast-lp/`, within 0.077 ns (views-fast-lp) | `views-fast/`, equal to the rebuilt ones, within 0.088 ns of the flat block (views-fast) | `views-compact/`, within 0.103 ns (views-compact) | `views-eco1/`, LEF equal to 1.0's, models within 0.033 ns of 1.0's (views-3) | `views/`, within 0.115 ns (views-2) |
+| ECO: frozen ports, pins, pin order, outline and placement; goals from the patch | -- | 0 cells added, removed, moved or resized, 9 nets rerouted (at most 12) | 0 cells added, removed, moved or resized, 34 nets rerouted (at most 37) | -- | -- | -- | 304 cells added (at most 340), 0 moved, removed or resized, 540 nets rerouted (at most 600) | -- |
+| masks that an ECO changes | -- | Metal1 to Metal4 with Via1 to Via3 (runs/spare-metal1.rst) | Metal1 to Metal3 with Via1 and Via2, against ECO 1 (runs/spare-metal2.rst) | -- | -- | -- | -- | -- |
 
 Beyond the sign-off command:
 
@@ -328,7 +368,7 @@ Open, and left to the chip or not checked:
 | [doc/plan.rst](doc/plan.rst) | the specification: sizes, arithmetic, stall, capture, memories, clocks, floorplan, the compact outline of 2.0, the speed grade of 3.0, the power recovery of 3.1, timing budget |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, colliding requests and resets |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, outline, pins, clocks, port budgets, grid, fill, antennas, crosstalk and test for chip integration, the compact macro of 2.0, the speed grade of 3.0, the low-power speed grade of 3.1, and 3.2's spare map for the next metal fix |
-| [doc/release.rst](doc/release.rst) | releases 3.2, 3.1, 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
+| [doc/release.rst](doc/release.rst) | ECO 2 on 3.2 ECO 1, and releases 3.2, 3.1, 3.0, 2.0, 1.1 and 1.0: what each contains, its commit and run, and what stands open |
 | [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan, of release 1.1, of the compact derivative, of the speed grade, of the power recovery and of the spare-cell base and its ECO (rows M1 to M8, and the surviving mutants): failing cases, fixes and the tests that cover them |
 | [tb/README.rst](tb/README.rst) | the testbench runs of 1.0 and what each checks; the patched copy's README adds those of 1.1 |
 | [runs/runs.rst](runs/runs.rst) | every run that decided something, with its record |
@@ -365,7 +405,10 @@ then the proof of its gated copy against CI's speed-grade netlist, and the
 same for the spare-cell base of 3.2 (its flow through global placement with
 the floorplan, spare and revision checks, equivalence and the early check).
 The four derived levels run side by side, each on cores of its own (`make
-ci-levels`: cores 0 to 3, 4 to 7, 8 to 11 and 12 to 14). Last come the bench
+ci-levels`: cores 0 to 3, 4 to 7, 8 to 11 and 12 to 14). Then ECO 2's copy
+is synthesised and the reset clear check must pass on its netlist and fail on
+the base's netlist of CI and on copies of ECO 2's with one register's clear
+put back (`make reset-clear-ci`). Last come the bench
 test that a code bank 1 read register loading in held cycles must fail (`make
 spare-code-hold-bench`) and the proofs behind the surviving mutants (`make
 mutant-proofs`). From a clean clone with an empty home folder and no other
@@ -383,6 +426,8 @@ Other targets:
 | `make spare-map` | writes the spare map `doc/spare_map.csv` (every spare's cluster, name, type and place) from the base's routed DEF |
 | `make spare-metal1-bench-on-base`, `fast-lp-p1-bench`, `spare-code-hold-bench` | ECO 1's status test on the base, where it must fail; the bench on the copy with review row P1's bad gate, where it must fail by a mismatch; the base's bench on a copy whose code bank 1 read register loads in held cycles, where the stall run on bank 1 alone must fail |
 | `make mutant-proofs`, `mutant-proofs-bad` | the properties behind the six surviving mutants, proved by k-induction on the base's RTL; each property seen to fail on an edited copy |
+| `make spare-metal2`, `spare-metal2-checks`, `spare-metal2-crosstalk`, `spare-metal2-picture` | ECO 2 on ECO 1's routed database, in a database of its own; the project's checks on its layout with the reset clear check and the masks against ECO 1 (`spare-metal2-masks`); setup and hold with crosstalk through the changed reset nets, on ECO 1 and ECO 2; the picture of its changed nets (`runs/spare-metal2.png`) |
+| `make reset-clear-check`, `reset-clear-check-bad`, `reset-clear-ci` | the reset clear check on a netlist (`RESET_CLEAR_NETLIST`); the check seen to fail on ECO 1's netlist and on copies of ECO 2's with a clear put back; the same in CI on the synthesised netlists |
 | `make spare-metal1-picture` | draws the nets that ECO 1 rewires and their cells (`runs/spare-metal1.png`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `finish` | one stage of the layout flow, each saving its database; `route-repair` repairs the routed design with crosstalk counted and writes 5_4_route_repair.odb, which `finish` reads |
 | `make timing`, `skew`, `congestion` | slack in every mode, clock arrivals, global-route congestion |
