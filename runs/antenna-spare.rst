@@ -46,3 +46,19 @@ Not checked: the antenna rules inside the memories, and the chip's own wires to
 the macro's pins, as for the earlier releases. The script was called directly
 and not through ``make antenna-strict``, which reads the 1.0 layout's GDS unless
 ``ANTENNA_GDS`` is given.
+
+ECO 2
+-----
+
+Run antenna-spare-metal2 ran the same script on ECO 2's final GDS as rebuilt
+at commit cf08cc0 (GDS md5 55302319, script md5 20c12faf), with 3 threads::
+
+  taskset -c 8-10 scripts/antenna_strict.sh \
+    build/flow/results/ihp-sg13g2/cubeb_trk/spare_metal2/6_final.gds \
+    cubeb_trk build/antenna-spare_metal2 3
+
+The deck found no marker, with every rule category run (Ant.a to Ant.i), in
+5 min 57 s::
+
+  antenna_strict: 0 marker(s) in /work/main/build/antenna-spare_metal2/antenna.lyrdb
+

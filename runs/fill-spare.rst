@@ -71,3 +71,19 @@ only.
 Not checked: the filler's Activ and GatPoly step (left out as in every
 release), the fill's coupling to the longest nets (estimated for 1.0 only),
 the kit's fill rules themselves and the full DRC and LVS of the filled copy.
+
+ECO 2
+-----
+
+Run fill-spare-metal2 ran the same script on a copy of ECO 2's final GDS as
+rebuilt at commit cf08cc0 (GDS md5 55302319, scripts unchanged, md5 eed3004d
+and 9b9e9e80) in 23 minutes::
+
+  make fill-check FLOW_VARIANT=spare_metal2 FILL_OUT=build/fill-spare-metal2 CPUS=11-14
+
+It failed on the same nine rules as ECO 1, with the same worst windows
+(Metal2 19.22%, Metal3 21.93%, Metal5 24.52%) and macro densities within
+0.01 point of ECO 1's (Metal2 20.93% before and 24.31% after fill)::
+
+  fill_density: FAIL after fill: AFil.g M1.j M2.j M2Fil.h M3.j M3Fil.h M4.j M5.j M5Fil.h
+

@@ -151,6 +151,8 @@ spare-metal2-1         ECO 2, 34 nets        --        --        --        --   
 spare-metal2-signoff-1 ECO sign-off, PASS    +0.355    0.000     +0.069    --         0     1,608,110
 spare-metal2-crosstalk crosstalk, ECO 1, 2   +0.204 x  --        +0.058 x  --         --    --
 spare-metal2-views     views, ECO 2          --        --        --        --         --    --
+antenna-spare-metal2   stricter deck, ECO 2  --        --        --        --         0 a   --
+fill-spare-metal2      fill, density, ECO 2  --        --        --        --         9 d   --
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -227,7 +229,7 @@ Records:
 * ``spare-trials.rst``: the trials of the spare-cell base at global route and in the routed repair, the two settings of 3.1 that the base's file did not restate, and how far the design cells lie from a cluster (runs spare-1 to spare-3).
 * ``spare.rst``: the sign-off of the spare-cell base beside 3.1, its checks, crosstalk and views, and its models against 3.1's (run spare-signoff-2).
 * ``spare-metal1.rst``: ECO 1 on the spare-cell base, the four routing methods tried, the masks that it changes, its sign-off, the bench patch failing on the base, and the timing through the moved pins with crosstalk (runs spare-metal1-1 and spare-metal1-signoff-1).
-* ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 (runs antenna-spare and antenna-spare-metal1).
-* ``fill-spare.rst``: the kit's fill and density rules on copies of the final GDS of both layouts of release 3.2 (runs fill-spare and fill-spare-metal1).
+* ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 and of ECO 2 (runs antenna-spare, antenna-spare-metal1 and antenna-spare-metal2).
+* ``fill-spare.rst``: the kit's fill and density rules on copies of the final GDS of both layouts of release 3.2 and of ECO 2 (runs fill-spare, fill-spare-metal1 and fill-spare-metal2).
 * ``release-32.rst``: release 3.2, ``make signoff`` with ``--release`` on the seven configurations from a clean checkout, its first run that failed on the spare map's header, and the table against release 3.1 (runs release-7 and release-8).
 * ``spare-metal2.rst``: ECO 2 on ECO 1, which takes the registers in front of the code SRAMs' write inputs and of the hold registers off the resets, the routing methods tried, its masks, its sign-off, the reset clear check failing on ECO 1 and the timing through the changed reset nets (runs spare-metal2-1, spare-metal2-signoff-1, spare-metal2-crosstalk and spare-metal2-views).

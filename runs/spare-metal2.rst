@@ -158,4 +158,8 @@ Not checked
   cleared late can still let some hold bits load and others keep the last
   request. The mend removes the cleared data, not that window.
 * ECO 2 keeps revision 0x02, so software reads the same ``ID`` as on ECO 1.
-* The stricter antenna deck and the fill trial were not run on ECO 2's GDS.
+
+The stricter antenna deck finds no marker on ECO 2's GDS (run
+antenna-spare-metal2), and after the kit's fill on a copy the same nine
+density rules fail as on ECO 1 (run fill-spare-metal2); both are recorded with
+release 3.2's runs.

@@ -107,9 +107,10 @@ release run. Open for ECO 2, besides the items of 3.2 below:
   window was run.
 * ECO 2 reads the same `ID` as ECO 1 (revision 0x02), which the locked bench
   reads, so software cannot tell them apart.
-* The stricter antenna deck and the fill trial were not run on its GDS, and
-  it is not in CI apart from the synthesis of its copy and the reset clear
-  tests on that netlist.
+* It is not in CI apart from the synthesis of its copy and the reset clear
+  tests on that netlist. After the kit's fill on a copy it fails the same nine
+  density rules as 3.2 (run fill-spare-metal2, row `fill_density`); the
+  stricter antenna deck finds no marker on it (antenna-spare-metal2).
 
 The changed nets are drawn in [runs/spare-metal2.png](runs/spare-metal2.png)
 (`make spare-metal2-picture`).
@@ -284,7 +285,7 @@ Beyond the sign-off command:
 * The kit's antenna deck in its stricter form finds no marker on the GDS of
   1.0 (antenna-2), 1.1 (antenna-eco1), 2.0 (antenna-compact), 3.0
   (antenna-fast), 3.1 (antenna-fast-lp) or either layout of 3.2
-  (antenna-spare, antenna-spare-metal1).
+  (antenna-spare, antenna-spare-metal1), nor on ECO 2 (antenna-spare-metal2).
 * The reset pins of every release accept the interface guide's shortest
   resets (runs reset-pulse, reset-width-eco1, reset-width-compact-2,
   reset-width-fast and reset-width-fast-lp, the last two at the 7.636 ns
@@ -304,7 +305,7 @@ Open, and left to the chip or not checked:
   Metal5 stay under the kit's 35% global minimum, and Metal1 to Metal3 have
   windows under 25%, on 1.0 (fill-1, fill-2), 1.1 (fill-eco1), 2.0
   (fill-compact), 3.0 (fill-fast), 3.1 (fill-fast-lp) and 3.2 (fill-spare,
-  fill-spare-metal1); 3.0 also has one Metal5 window at 24.7% (nine failing
+  fill-spare-metal1) and ECO 2 (fill-spare-metal2); 3.0 also has one Metal5 window at 24.7% (nine failing
   rules, worst window 19.6% on Metal2), 3.1 two at 24.5% (the same nine rules,
   worst window 19.3% on Metal2) and 3.2 two at 24.5% (the same nine rules,
   worst window 19.2% on Metal2). The macro is delivered
