@@ -112,6 +112,28 @@ final netlists, its tests, and the masks. The views in ``views-spare-metal2/``
 are within 2% of the period of the flat block at all 1,400 port checks (``make
 spare-metal2-views-check``).
 
+From a clean checkout
+---------------------
+
+Run spare-metal2-signoff-2 repeated the work from a clean clone of commit
+6acfd8c with an empty home folder and no environment but ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``. The build steps of ``make
+signoff`` rebuilt all eight layouts with the DEFs of their sign-offs (1.0
+a1ad5480, 1.1 640e69c1, 2.0 e23a7f87, 3.0 9d5caf7b, 3.1 ee0a9588, the 3.2
+base 9fe5ee42, ECO 1 97c3ef4c, ECO 2 e85b75fc) and ECO 2's views equal to
+``views-spare-metal2/``, and 1.0's sign-off passed. The rest of that target
+was stopped, because its seven remaining sign-offs with the kit's extra DRC
+rules take about half an hour each. In the same clone ``make
+spare-metal2-signoff-run spare-metal2-checks spare-metal2-views-check`` and
+``make spare-metal2-crosstalk`` (with ECO 1's parasitics from its sign-off's
+parasitics check alone) then passed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS cubeb_trk_spare-metal2: 32 passed; not applicable: levels, faults
+
+The record check compares the run's figures with those that
+spare-metal2-signoff-1 recorded in ``runs/signoff.csv``.
+
 Reset clear check
 -----------------
 

@@ -95,8 +95,12 @@ nets rerouted (at most 37). It moves the reset pins of 78 registers to tie-high
 nets in Metal1 to Metal3 with Via1 and Via2, and holds Via3 and everything
 above as ECO 1 has them. The project's checks pass on it, the reset clear
 check among them, which fails on ECO 1's and the base's netlists, and its
-crosstalk floor holds (+0.204 ns setup, +0.058 ns hold). ECO 2 has had no
-release run. Open for ECO 2, besides the items of 3.2 below:
+crosstalk floor holds (+0.204 ns setup, +0.058 ns hold). From a clean clone
+of commit 6acfd8c, the build steps of `make signoff` rebuilt all eight DEFs
+byte for byte and ECO 2's sign-off, checks and crosstalk timing passed again
+(run spare-metal2-signoff-2, SIGNOFF PASS with the recorded figures); the
+other seven sign-offs of that target were not run again there. ECO 2 has had
+no release run. Open for ECO 2, besides the items of 3.2 below:
 
 * The hold registers still load under a condition that a host reset clears.
   A clear of `host_req_q` that reaches their load condition inside its setup
