@@ -149,7 +149,7 @@ spare-metal2, try 2    ECO, Metal4 changed   --        --        --        --   
 spare-metal2, try 3    ECO, tie nets shorted --        --        --        --         10 r  --
 spare-metal2-1         ECO 2, 34 nets        --        --        --        --         0 r   1,608,110
 spare-metal2-signoff-1 ECO sign-off, PASS    +0.355    0.000     +0.069    --         0     1,608,110
-spare-metal2-signoff-2 clean clone, PASS    +0.355    0.000     +0.069    --         0     1,608,110
+spare-metal2-signoff-2 clean clone, PASS     +0.355    0.000     +0.069    --         0     1,608,110
 spare-metal2-crosstalk crosstalk, ECO 1, 2   +0.204 x  --        +0.058 x  --         --    --
 spare-metal2-views     views, ECO 2          --        --        --        --         --    --
 antenna-spare-metal2   stricter deck, ECO 2  --        --        --        --         0 a   --
