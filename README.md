@@ -200,7 +200,9 @@ sign-off command does for a release of over 10,000 cells; runs signoff-4,
 eco1-signoff-1, compact-signoff-2, fast-signoff-2 and fast-lp-signoff-1 ran
 them on the same layouts and passed.
 
-The figures below are those of runs spare-signoff-2 and
+The figures below are those of run spare-metal2-signoff-1 for ECO 2 (layout of
+commit a69b965, DEF rebuilt by commit cf08cc0 and by run
+spare-metal2-signoff-2 from a clean clone of 6acfd8c), of runs spare-signoff-2 and
 spare-metal1-signoff-1 (`make spare-signoff-run` and `make
 spare-metal1-signoff-run` with `--record` on the work tree at commit d3d27fc,
 every check with the kit's extra DRC rules, SIGNOFF PASS, whose figures
@@ -216,7 +218,8 @@ compact-signoff-2 (commit 47bdce2, layout of compact-2) for release 2.0, of run
 eco1-signoff-1 for release 1.1, whose DEF and figures release-3 reproduced at
 commit 857f73e, and of run signoff-4 (commit 64d2155, reproduced by release-1)
 for release 1.0. `signoff/pending` holds rows under the project's own keys `fill_density`
-(below), `eco_masks` and `views_release_compare` (release 3.2), which the
+(below), `eco_masks` and `views_release_compare` (release 3.2) and
+`reset_hold_load` (ECO 2, the first open item above), which the
 sign-off command does not judge;
 `tb/pending` does not exist. The RTL of 1.0 is frozen at commit d95dad3
 (runs/freeze.rst), and the outline sized from it is a goal of the locked
