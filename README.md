@@ -420,8 +420,8 @@ put back (`make reset-clear-ci`). Last come the bench
 test that a code bank 1 read register loading in held cycles must fail (`make
 spare-code-hold-bench`) and the proofs behind the surviving mutants (`make
 mutant-proofs`). From a clean clone with an empty home folder and no other
-environment than `PATH` it took 9 min 59 s at commit 1aee65c and 11 min 50 s
-at commit c3a7521, exit 0 both times (later commits change this README only), and
+environment than `PATH` it took 9 min 59 s at commit 1aee65c, 11 min 50 s
+at commit c3a7521 and 12 min 24 s at commit f206886, exit 0 each time (later commits change this README only), and
 before the reset clear tests 8 min 18 s at commit 5cdfbfd and 10 min 25 s at
 commit 9841b4f; the three-level form had taken
 18 min 1 s at commit 2001b59, and four levels one after the other on cores 0
