@@ -88,8 +88,9 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four until
 ``reg_ack`` is 0; the port takes it once the core has dropped its side of the
 previous one. For every request that is not refused by the ready rule (see
 Resets) or cut by a reset, ``reg_ack`` rises with the sixth to ninth host clock
-edge after ``reg_req`` rises, depending on the phase of the two clocks, and
-falls with the first or second edge after ``reg_req`` falls. The core answers
+edge after ``reg_req`` rises, or after the seventh edge after ``host_rst_n``
+rises when ``reg_req`` rose earlier, depending on the phase of the two clocks,
+and falls with the first or second edge after ``reg_req`` falls. The core answers
 every request within 8 core cycles of taking it.
 
 The port captures address, write flag and data into host registers when it
