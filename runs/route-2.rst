@@ -38,16 +38,16 @@ Metal1 adjustment         after 30 rounds             after repairs
 0.70                      none                        none
 ========================= ========================== ===================
 
-======== ========= ========= =========
-layer    resource  demand    usage
-======== ========= ========= =========
-Metal1   63,536    5,714     9.0%
-Metal2   177,484   48,577    27.4%
-Metal3   329,733   84,342    25.6%
-Metal4   414,760   40,121    9.7%
-Metal5   773,471   67,362    8.7%
-TopMetal1 86,504   3,066     3.5%
-======== ========= ========= =========
+========= ========= ========= =========
+layer     resource  demand    usage
+========= ========= ========= =========
+Metal1    63,536    5,714     9.0%
+Metal2    177,484   48,577    27.4%
+Metal3    329,733   84,342    25.6%
+Metal4    414,760   40,121    9.7%
+Metal5    773,471   67,362    8.7%
+TopMetal1 86,504    3,066     3.5%
+========= ========= ========= =========
 
 The tightest spot lies below ``u_code_ram1`` at (1,829, 1,037), at 107% of what
 detailed routing can fill. The congestion picture (``make congestion-picture``)

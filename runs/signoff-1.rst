@@ -32,25 +32,25 @@ paths lay within 0.088 ns of the mean.
 Failures and plan
 -----------------
 
-============ ============================================================ ==========================================
-check        report                                                       plan
-============ ============================================================ ==========================================
-drc          ``fail rule/M1.e: 3 ... at (1671.12, 1145.16) in cubeb_trk,`` move the second memory row 1 um below a row
-             ``(1771.40, 1145.16), (1942.56, 1145.16)``                   boundary (run route-2)
-electrical   ``fail port_buffers: 3 ports meet logic with no buffer or pad`` keep each input's buffer through the
-             ``between: core_rst_n, scan_in[0], scan_in[2]``              repairs (run cts-1)
-crossings    ``fail unlisted/func: 89 crossings with no [[crossing]]``    list the register port's synchronisers and
-             ``entry``, 1,056 in shift and capture                        the reset chains as ``[[crossing]]`` entries
-                                                                          in the sign-off configuration
-bench,       ``error run: the bench does not build: ... Import package``  list the testbench's package among
-coverage,    ``not found: 'cubeb_trk_bench_pkg'``                         design.json's bench files, as they were by
-mutants,                                                                  run signoff-2
+============ ================================================================ ==========================================
+check        report                                                           plan
+============ ================================================================ ==========================================
+drc          ``fail rule/M1.e: 3 ... at (1671.12, 1145.16) in cubeb_trk,``    move the second memory row 1 um below a row
+             ``(1771.40, 1145.16), (1942.56, 1145.16)``                       boundary (run route-2)
+electrical   ``fail port_buffers: 3 ports meet logic with no buffer or pad``  keep each input's buffer through the
+             ``between: core_rst_n, scan_in[0], scan_in[2]``                  repairs (run cts-1)
+crossings    ``fail unlisted/func: 89 crossings with no [[crossing]]``        list the register port's synchronisers and
+             ``entry``, 1,056 in shift and capture                            the reset chains as ``[[crossing]]`` entries
+                                                                              in the sign-off configuration
+bench,       ``error run: the bench does not build: ... Import package``      list the testbench's package among
+coverage,    ``not found: 'cubeb_trk_bench_pkg'``                             design.json's bench files, as they were by
+mutants,                                                                      run signoff-2
 gatesim,
 power, ir,
 goals
-record       ``error run: runs/signoff.csv has no row for cubeb_trk``     run the next whole sign-off with
-                                                                          ``--record``
-============ ============================================================ ==========================================
+record       ``error run: runs/signoff.csv has no row for cubeb_trk``         run the next whole sign-off with
+                                                                              ``--record``
+============ ================================================================ ==========================================
 
 The three M1.e markers lay where the top edge of ``u_sample_ram3`` and
 ``u_code_ram1`` (y = 1,145.08) came 0.26 um below a row boundary. The rail of the

@@ -346,7 +346,7 @@ Open, and left to the chip or not checked:
   setup), and its port registers spread 0.167 ns about the mean clock arrival
   against 0.117 ns in 3.0; a chip moving from 3.0 must time its paths to the
   macro again (runs/fast-lp.rst).
-* Five mutants survive on 3.1's patched copy (27 of 30, 17 of 20, above the
+* Six mutants survive on 3.1's patched copy (27 of 30, 17 of 20, above the
   bars): two change only power (the read registers' load flag stuck at a read,
   and a load in a held cycle), two take the reset from registers that nothing
   reads before their first load, and two are weaknesses of the locked bench
