@@ -171,6 +171,7 @@ release                             ``ID``       read of 0x0015
 3.1, the low-power speed grade      0xCB7B0C01   ``RESULT_SUM``
 3.2 base, spare cells               0xCB7B0C01   ``RESULT_SUM``
 3.2 ECO 1, status and revision      0xCB7B0C02   ``RESULT_SUM``
+3.2 ECO 2, reset races              0xCB7B0C02   ``RESULT_SUM``
 =================================== ============ ==========================
 
 Release 1.1 added ``RESULT_SUM`` and left ``ID`` as it was, release 2.0 has
@@ -180,8 +181,10 @@ five, and the base of 3.2, therefore read the same ``ID``. You tell release
 1.0 from the later ones only by a read of 0x0015, which release 1.0 refuses
 because the address is not listed there, and nothing on the port tells 1.1,
 2.0, 3.0, 3.1 and the 3.2 base apart. ECO 1 of 3.2 changes the status read, so
-it reads revision 0x02. The revision field is set in metal, and each later
-metal-only change of function will raise it.
+it reads revision 0x02. ECO 2 of 3.2 changes only which of the port's and the
+code memories' registers a reset clears, keeps revision 0x02, and nothing on
+the port tells it from ECO 1. The revision field is set in metal, so a later
+metal-only change can raise it.
 
 Results during an update
 ~~~~~~~~~~~~~~~~~~~~~~~~
