@@ -62,6 +62,29 @@ crosstalk:
 	exit $$status
 .PHONY: crosstalk
 
+# Show the annotation check of the crosstalk timing failing on a bad input:
+# ECO 2's slow extraction without the parasitics of one reset net that the ECO
+# trimmed and that still has loads (net9903, from rebuffer9911). The check
+# counts a driver whose net has no load, as ECO 2 leaves some reset buffers, as
+# an open output; a loaded net without parasitics must still stop the run.
+XTALK_BAD_DIR ?= $(PROJECT)/build/crosstalk-bad
+XTALK_BAD_SPEF_DIR ?= $(PROJECT)/$(SPARE_METAL2_SIGNOFF_OUT)/parasitics
+XTALK_BAD_NET ?= net9903
+crosstalk-bad:
+	rm -rf $(XTALK_BAD_DIR)
+	mkdir -p $(XTALK_BAD_DIR)
+	python3 scripts/spef_drop_net.py $(XTALK_BAD_SPEF_DIR)/slow_1p08V_125C.spef $(XTALK_BAD_NET) \
+	  $(XTALK_BAD_DIR)/slow_1p08V_125C.spef
+	@XTALK_MODE=func XTALK_CORNER=slow XTALK_DIR=$(XTALK_BAD_DIR) XTALK_ODB=$(SPARE_METAL2_RESULTS)/6_final.odb \
+	  XTALK_SPEF_DIR=$(XTALK_BAD_DIR) SDC_DIR=$(FAST_SDC_DIR) XTALK_THROUGH= taskset -c $(XTALK_CPUS) \
+	  $(PNR_CMD) -threads 4 tools/crosstalk.tcl > $(XTALK_BAD_DIR)/func_slow.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL  the crosstalk timing passed without the parasitics of $(XTALK_BAD_NET)"; exit 1; fi; \
+	if ! grep -q '1 drivers without parasitics and 0 with only some' $(XTALK_BAD_DIR)/func_slow.log; then \
+	  echo "FAIL  the crosstalk timing stopped, but not at its annotation check:"; tail -3 $(XTALK_BAD_DIR)/func_slow.log; exit 1; fi; \
+	echo "PASS  the crosstalk timing stopped (exit $$status) on 1 loaded driver without parasitics, $(XTALK_BAD_NET)"
+.PHONY: crosstalk-bad
+
 # Synthesize the own logic of a functional ECO on its own: $(1) top, $(2) SDC,
 # $(3) netlist, $(4) sources
 ECO_SYNTH = $(PINNED) $(SYNTH_TOOL) --threads $(THREADS) \
