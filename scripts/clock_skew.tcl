@@ -90,7 +90,10 @@ foreach clock {core_clk host_clk} {
     set gate_high -1e9
     foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
         set pin [get_pins [get_full_name $cell]/CLK]
-        if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+        # An unused spare gate's clock pin is tied off and has no clock
+        set pin_clocks [get_property $pin clocks]
+        if {[llength $pin_clocks] == 0} continue
+        if {[get_name [lindex $pin_clocks 0]] ne $clock} continue
         set gate_low [expr {min($gate_low, [late $pin])}]
         set gate_high [expr {max($gate_high, [late $pin])}]
         incr gates
