@@ -48,7 +48,7 @@ export PLATFORM_DIR SRAM_DIR LANES DESIGN_FILES SDC_DIR
   fast-source fast-synth fast fast-power-sources fast-views fast-checks fast-signoff-run fast-ci fast-ci-steps fast-pictures fast-crosstalk fast-trial-crosstalk fast-views-check \
   fast-lp-source fast-lp-synth fast-lp-gated-proof fast-lp power-split power-estimate \
   fast-lp-power-sources fast-lp-views fast-lp-views-check fast-lp-checks fast-lp-signoff-run fast-lp-pictures \
-  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels \
+  fast-lp-crosstalk fast-lp-ci fast-lp-ci-steps ci-levels eco-ci layout-md5 layout-md5-bad \
   spare-source spare-synth spare spare-bench spare-metal1-source spare-metal1-bench spare-power-sources \
   spare-views spare-views-check spare-check spare-checks spare-signoff-run spare-pictures spare-crosstalk \
   spare-ci spare-ci-steps spare-keep spare-tests
@@ -1177,7 +1177,66 @@ power-estimate:
 	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels reset-clear-ci spare-code-hold-bench \
-  mutant-proofs
+  mutant-proofs eco-ci
+
+# The final DEF of each 3.2 layout as released: the base and ECO 1 (run
+# release-8) and ECO 2 (runs spare-metal2-signoff-2 and release-9)
+LAYOUT_MD5 := spare:9fe5ee4278a6d540cbc79c87bcb46bb0 spare_metal1:97c3ef4c5069daf129bb6b164191aebc \
+  spare_metal2:e85b75fc51acd3d5d6e642ae09a9302b
+LAYOUT_MD5_RESULTS ?= $(FLOW_DIR)/results/ihp-sg13g2/cubeb_trk
+layout-md5:
+	@status=0; \
+	for entry in $(LAYOUT_MD5); do \
+	  variant=$${entry%%:*}; released=$${entry#*:}; def=$(LAYOUT_MD5_RESULTS)/$$variant/6_final.def; \
+	  if [ ! -r $$def ]; then echo "FAIL  $$variant: no DEF at $$def"; status=1; continue; fi; \
+	  built=$$(md5sum $$def | cut -d' ' -f1); \
+	  if [ "$$built" = "$$released" ]; then echo "PASS  $$variant DEF $$built, as released"; \
+	  else echo "FAIL  $$variant DEF $$built, released $$released"; status=1; fi; \
+	done; \
+	exit $$status
+
+# See the comparison fail on copies of the three DEFs with ECO 2's die 1 nm wider
+LAYOUT_MD5_BAD := build/layout-md5-bad
+layout-md5-bad:
+	rm -rf $(LAYOUT_MD5_BAD)
+	@for variant in spare spare_metal1 spare_metal2; do \
+	  mkdir -p $(LAYOUT_MD5_BAD)/$$variant && cp $(LAYOUT_MD5_RESULTS)/$$variant/6_final.def $(LAYOUT_MD5_BAD)/$$variant/ || exit 1; \
+	done
+	sed -i 's/^DIEAREA ( 0 0 ) ( \([0-9]*\)0 /DIEAREA ( 0 0 ) ( \11 /' $(LAYOUT_MD5_BAD)/spare_metal2/6_final.def
+	@if $(MAKE) --no-print-directory layout-md5 LAYOUT_MD5_RESULTS=$(LAYOUT_MD5_BAD); then \
+	  echo "FAIL  the DEF comparison passed on a changed copy"; exit 1; \
+	else echo "PASS  the DEF comparison failed, as it must, on a copy of ECO 2's DEF with its die 1 nm wider"; fi
+
+# For CI: lay out the spare-cell base in full, apply ECO 1 and ECO 2 to it,
+# compare the three DEFs with the released ones, extract both ECOs as the
+# sign-off does, each in a folder of its own, and run their checks side by
+# side, with the pin order of release 1.0 from its committed list
+ECO_CI_LOGS := build/eco-ci
+ECO_CI_CPUS_1 ?= 0-6
+ECO_CI_CPUS_2 ?= 7-14
+eco-ci: spare-source
+	mkdir -p $(ECO_CI_LOGS)
+	$(MAKE) --no-print-directory spare-synth spare spare-metal1-synth spare-metal1 spare-metal2-synth spare-metal2 \
+	  > $(ECO_CI_LOGS)/layouts.log 2>&1 || { tail -20 $(ECO_CI_LOGS)/layouts.log; exit 1; }
+	$(MAKE) --no-print-directory layout-md5
+	$(MAKE) --no-print-directory layout-md5-bad
+	@status=0; \
+	taskset -c $(ECO_CI_CPUS_1) signoff run signoff/cubeb_trk_spare_metal1.toml -j 4 --only parasitics \
+	  --out build/signoff/spare-metal1-ci > $(ECO_CI_LOGS)/parasitics-metal1.log 2>&1 & one=$$!; \
+	taskset -c $(ECO_CI_CPUS_2) signoff run signoff/cubeb_trk_spare_metal2.toml -j 4 --only parasitics \
+	  --out build/signoff/spare-metal2-ci > $(ECO_CI_LOGS)/parasitics-metal2.log 2>&1 & two=$$!; \
+	wait $$one || status=1; wait $$two || status=1; \
+	tail -1 $(ECO_CI_LOGS)/parasitics-metal1.log $(ECO_CI_LOGS)/parasitics-metal2.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) --no-print-directory spare-metal1-checks CPUS=$(ECO_CI_CPUS_1) LP_PIN_REFERENCE=flow/pin_order.txt \
+	  SPARE_METAL1_SIGNOFF_OUT=build/signoff/spare-metal1-ci > $(ECO_CI_LOGS)/checks-metal1.log 2>&1 & one=$$!; \
+	$(MAKE) --no-print-directory spare-metal2-checks CPUS=$(ECO_CI_CPUS_2) LP_PIN_REFERENCE=flow/pin_order.txt \
+	  SPARE_METAL2_SIGNOFF_OUT=build/signoff/spare-metal2-ci > $(ECO_CI_LOGS)/checks-metal2.log 2>&1 & two=$$!; \
+	wait $$one || { echo "FAIL  make spare-metal1-checks"; status=1; }; \
+	wait $$two || { echo "FAIL  make spare-metal2-checks"; status=1; }; \
+	echo "== make spare-metal1-checks"; cat $(ECO_CI_LOGS)/checks-metal1.log; \
+	echo "== make spare-metal2-checks"; cat $(ECO_CI_LOGS)/checks-metal2.log; \
+	exit $$status
 
 # The derived levels' CI steps side by side, each on cores of its own: the
 # compact derivative, the speed grade, the low-power speed grade and the
