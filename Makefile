@@ -226,7 +226,7 @@ signoff:
 	  spare-signoff-run spare-checks spare-views-check spare-metal1-signoff-run spare-metal1-checks \
 	  spare-metal1-views-check spare-metal1-crosstalk spare-metal2-signoff-run spare-metal2-checks \
 	  spare-metal2-views-check spare-metal2-crosstalk spare-metal1-bench-on-base fast-lp-p1-bench \
-	  spare-code-hold-bench mutant-proofs; do \
+	  spare-code-hold-bench mutant-proofs mutant-proofs-spare-metal2; do \
 	  echo "Running make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
@@ -1177,7 +1177,7 @@ power-estimate:
 	  status=$$?; grep -E '^(power estimate|FAIL)' $(ESTIMATE_LOG); exit $$status
 
 ci: bench unit eco1-bench eco1-unit ci-flow equivalence early fourstate ci-levels reset-clear-ci spare-code-hold-bench \
-  mutant-proofs eco-ci
+  mutant-proofs mutant-proofs-spare-metal2 eco-ci
 
 # The final DEF of each 3.2 layout as released: the base and ECO 1 (run
 # release-8) and ECO 2 (runs spare-metal2-signoff-2 and release-9)

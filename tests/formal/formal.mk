@@ -15,3 +15,12 @@ mutant-proofs-bad: spare-source
 	  $(FORMAL_CELL_MODEL) $(FORMAL_DIR)/bad
 
 .PHONY: mutant-proofs mutant-proofs-bad
+
+# Prove the same properties on ECO 2's copy, which takes the reset off
+# code_bank and off the registers in front of the code SRAMs and the hold
+# registers
+mutant-proofs-spare-metal2: spare-metal2-source
+	taskset -c $(FORMAL_CPUS) tests/formal/run.sh prove $(SPARE_METAL2_SOURCE)/rtl $(SRAM_DIR)/verilog \
+	  $(FORMAL_CELL_MODEL) $(FORMAL_DIR)/proofs-spare-metal2
+
+.PHONY: mutant-proofs-spare-metal2
