@@ -18,8 +18,11 @@ patch of ``eco/spare-metal2/``. It adds, removes, moves and resizes no cell,
 reroutes 34 nets and changes Metal1 to Metal3 with Via1 and Via2 alone. Run
 spare-metal2-signoff-1 gave SIGNOFF PASS with the spare-cell base's limits,
 with setup +0.355 ns, hold +0.069 ns and 10.98 mW as ECO 1
-(``runs/spare-metal2.rst``). It has had no release run. Its views are in
-``views-spare-metal2/``.
+(``runs/spare-metal2.rst``). Run release-9, ``make signoff`` with the release
+bars on all eight configurations from a clean checkout of commit 6261850, gave
+SIGNOFF PASS with nothing open on each, ECO 2 among them, and rebuilt all eight
+layouts byte for byte (``runs/release-32-eco2.rst``). ECO 2 is not tagged as a
+release. Its views are in ``views-spare-metal2/``.
 
 Release 3.2
 -----------

@@ -154,6 +154,13 @@ spare-metal2-crosstalk crosstalk, ECO 1, 2   +0.204 x  --        +0.058 x  --   
 spare-metal2-views     views, ECO 2          --        --        --        --         --    --
 antenna-spare-metal2   stricter deck, ECO 2  --        --        --        --         0 a   --
 fill-spare-metal2      fill, density, ECO 2  --        --        --        --         9 d   --
+release-9              ECO 2, release bars   +0.264    0.000     +0.063    --         0     1,608,110
+spare-par, -metal1-par parasitics check      --        --        --        --         --    --
+spare-metal2-par       parasitics check      --        --        --        --         --    --
+skew-spare             clock arrivals, 3     --        --        --        --         --    --
+crosstalk-bad-1        net9903 dropped       --        --        --        --         --    --
+proofs-spare-metal2-1  16 proofs, ECO 2      --        --        --        --         --    --
+eco-ci-1               ECO CI step, clone    --        --        --        --         --    --
 ====================== ===================== ========= ========= ========= ========== ===== ==============
 
 Slacks marked e are synthesis estimates of the layout, and slacks marked x
@@ -233,4 +240,5 @@ Records:
 * ``antenna-spare.rst``: the stricter antenna deck on the final GDS of both layouts of release 3.2 and of ECO 2 (runs antenna-spare, antenna-spare-metal1 and antenna-spare-metal2).
 * ``fill-spare.rst``: the kit's fill and density rules on copies of the final GDS of both layouts of release 3.2 and of ECO 2 (runs fill-spare, fill-spare-metal1 and fill-spare-metal2).
 * ``release-32.rst``: release 3.2, ``make signoff`` with ``--release`` on the seven configurations from a clean checkout, its first run that failed on the spare map's header, and the table against release 3.1 (runs release-7 and release-8).
-* ``spare-metal2.rst``: ECO 2 on ECO 1, which takes the registers in front of the code SRAMs' write inputs and of the hold registers off the resets, the routing methods tried, its masks, its sign-off, the reset clear check failing on ECO 1 and the timing through the changed reset nets (runs spare-metal2-1, spare-metal2-signoff-1, spare-metal2-crosstalk and spare-metal2-views).
+* ``spare-metal2.rst``: ECO 2 on ECO 1, which takes the registers in front of the code SRAMs' write inputs and of the hold registers off the resets, the routing methods tried, its masks, its sign-off, the reset clear check failing on ECO 1, the timing through the changed reset nets, the crosstalk timing's annotation check failing on a net without parasitics, and the clock arrivals of the three 3.2 layouts (runs spare-metal2-1, spare-metal2-signoff-1, spare-metal2-crosstalk, spare-metal2-views, crosstalk-bad-1 and skew-spare, on the extractions of runs spare-par, spare-metal1-par and spare-metal2-par).
+* ``release-32-eco2.rst``: ``make signoff`` with ``--release`` on all eight configurations from a clean checkout, ECO 2 among them (run release-9).

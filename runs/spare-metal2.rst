@@ -169,6 +169,58 @@ worst setup, whole layout      +0.204 ns (capture)   +0.204 ns (capture)
 worst hold, whole layout       +0.058 ns             +0.058 ns
 ============================== ===================== =====================
 
+The annotation check that these runs begin with counts a driver whose net has
+no load, as six of ECO 2's reset buffers now are, as an open output. ``make
+crosstalk-bad`` shows that it still stops on a loaded net without parasitics:
+on a copy of ECO 2's slow extraction (from run spare-metal2-par, the sign-off's
+parasitics check alone) without ``net9903``, a reset net that ECO 2 trimmed
+and that keeps 7 loads, the run exits 1 at the check with "1 drivers without
+parasitics and 0 with only some" (run crosstalk-bad-1).
+
+Clock arrivals
+--------------
+
+Run skew-spare is ``make skew`` on the final databases of the base, ECO 1 and
+ECO 2, each on its own extraction from the sign-off's parasitics check alone
+(runs spare-par, spare-metal1-par and spare-metal2-par). The script stopped at
+the first unused spare clock gate, whose clock pin carries no clock, until it
+learnt to skip such a gate. Late arrivals over all registers, memories aside,
+derates included:
+
+=========== ======================================= ===========================
+clock       slow: min, mean, max, spread            fast: min, mean, max, spread
+=========== ======================================= ===========================
+core_clk    1.795, 1.910, 2.088, 0.293 ns           0.743, 0.791, 0.835, 0.092 ns
+host_clk    0.553, 0.573, 0.598, 0.045 ns           0.218, 0.230, 0.248, 0.030 ns
+=========== ======================================= ===========================
+
+The three layouts agree to 0.001 ns in every figure, since the ECOs touch no
+clock net. The 5,194 core registers include the 78 that ECO 2 takes off the
+reset. The memories are clocked 0.25 to 0.53 ns ahead of the core mean at the
+slow corner (``u_surface_ram0`` earliest), the 71 clock gates at 0.868 to
+1.569 ns, and the port registers lie within 0.148 ns of their clock's mean
+(``u_capture.strobe_q``, 1.9% of the core period).
+
+In CI and under the release bars
+--------------------------------
+
+``make eco-ci``, a step of ``make ci``, lays out the base in full, applies ECO 1
+and ECO 2, compares the three final DEFs with 9fe5ee42, 97c3ef4c and e85b75fc
+(``make layout-md5``; ``make layout-md5-bad`` sees the comparison fail on a copy
+with ECO 2's die 1 nm wider), runs the sign-off's parasitics check alone on
+each ECO and then ``make spare-metal1-checks`` and ``make
+spare-metal2-checks`` side by side, with release 1.0's pin order from its
+committed list. Run eco-ci-1 ran it in a clean clone of commit 3a94f4c on
+three cores: every DEF as released, both ECOs' checks passed, 12 min 40 s.
+``make mutant-proofs-spare-metal2`` proves the 16 properties behind the
+surviving mutants on ECO 2's copy of the RTL (run proofs-spare-metal2-1, 16 of
+16 in 52 s); ``make ci`` and ``make signoff`` run it too.
+
+Run release-9 ran ``make signoff`` with the release bars on all eight
+configurations from a clean clone of commit 6261850: SIGNOFF PASS on each with
+nothing open, ECO 2's figures as above, and every project check passing
+(``runs/release-32-eco2.rst``).
+
 Not checked
 -----------
 

@@ -30,7 +30,7 @@ the ECO of release 1.1 adds 304 cells to it and moves none; they are marked in
 
 | release | what | layout | signed off by |
 |---|---|---|---|
-| ECO 2 on 3.2 ECO 1 (not released) | the code SRAMs' enables, address and data, the active code bank and the register port's pin registers of write flag, address and data taken off the resets (`cubeb_trk_spare-metal2`), the rest as 3.2 ECO 1, `ID` 0xCB7B0C02 | `make spare-metal2-synth spare-metal2` on ECO 1's routed database | run spare-metal2-signoff-1, commit a69b965, SIGNOFF PASS |
+| ECO 2 on 3.2 ECO 1 (not released) | the code SRAMs' enables, address and data, the active code bank and the register port's pin registers of write flag, address and data taken off the resets (`cubeb_trk_spare-metal2`), the rest as 3.2 ECO 1, `ID` 0xCB7B0C02 | `make spare-metal2-synth spare-metal2` on ECO 1's routed database | run spare-metal2-signoff-1, commit a69b965, SIGNOFF PASS; release bars in run release-9, commit 6261850, SIGNOFF PASS on all eight configurations |
 | 3.2 | a spare-cell base of 3.1 with a metal-programmable revision field (`cubeb_trk_spare`), and ECO 1 on it in metal alone: `STATUS.RUNNING` reads `running` or `done`, `ID` 0xCB7B0C02 (`cubeb_trk_spare-metal1`) | `make spare-synth spare`, then `make spare-metal1` on the base's routed database | run release-8, commit 8dccc39, SIGNOFF PASS on all seven configurations |
 | 3.1 | the low-power speed grade: release 3.0 with clock gates in front of the registers that hold their value and read registers that load only after a read, the workload's power cut from 22.17 to 10.87 mW, the same function, clock, outline, pins and order | `make fast-lp-synth fast-lp`, the speed grade's flow with `flow/fast_lp.mk`, on the patched copy with `eco/lp/` | run release-6, commit 1745445, SIGNOFF PASS on all five configurations |
 | 3.0 | the speed grade: release 2.0 with the core clock at 7.636 ns (130.96 MHz, 64 times the sample rate) and the port budgets scaled, the same outline, pins and order | `make fast-synth fast`, the compact flow with `constraints/fast/` | run release-5, commit 7db8adb, SIGNOFF PASS on all four configurations |
@@ -98,9 +98,15 @@ check among them, which fails on ECO 1's and the base's netlists, and its
 crosstalk floor holds (+0.204 ns setup, +0.058 ns hold). From a clean clone
 of commit 6acfd8c, the build steps of `make signoff` rebuilt all eight DEFs
 byte for byte and ECO 2's sign-off, checks and crosstalk timing passed again
-(run spare-metal2-signoff-2, SIGNOFF PASS with the recorded figures); the
-other seven sign-offs of that target were not run again there. ECO 2 has had
-no release run. Open for ECO 2, besides the items of 3.2 below:
+(run spare-metal2-signoff-2, SIGNOFF PASS with the recorded figures). `make
+signoff` with `--release` on all eight configurations from a clean clone of
+commit 6261850 (run release-9, runs/release-32-eco2.rst, 124 minutes, exit 0)
+rebuilt all eight DEFs byte for byte and gave **SIGNOFF PASS** with nothing
+open on each, ECO 2 with the figures above, and every project check of the
+target passed. ECO 2 is not tagged as a release. CI lays out the base, ECO 1
+and ECO 2 and compares their DEFs with the released ones (`make eco-ci`), and
+proves the properties behind the surviving mutants on ECO 2's RTL as well.
+Open for ECO 2, besides the items of 3.2 below:
 
 * The hold registers still load under a condition that a host reset clears.
   A clear of `host_req_q` that reaches their load condition inside its setup
@@ -111,8 +117,8 @@ no release run. Open for ECO 2, besides the items of 3.2 below:
   window was run.
 * ECO 2 reads the same `ID` as ECO 1 (revision 0x02), which the locked bench
   reads, so software cannot tell them apart.
-* It is not in CI apart from the synthesis of its copy and the reset clear
-  tests on that netlist. After the kit's fill on a copy it fails the same nine
+* CI runs its layout and checks but not its sign-off, which only `make
+  signoff` runs. After the kit's fill on a copy it fails the same nine
   density rules as 3.2 (run fill-spare-metal2, row `fill_density`); the
   stricter antenna deck finds no marker on it (antenna-spare-metal2).
 
@@ -153,8 +159,9 @@ commits change documents and records only. Open for 3.2, each with its figure:
 * The proofs behind the six surviving mutants assume one step that no proof
   covers: that the peak search takes at most one FFT result for each pass
   that the replay has finished.
-* ECO 1 is not in CI, whose four levels stop at global placement; it is
-  signed off in `make signoff`.
+* CI's four levels stop at global placement. `make eco-ci` lays out the base
+  and ECO 1 in full and runs their checks, but neither is signed off in CI;
+  `make signoff` signs them off.
 
 The routed base is pictured in [runs/spare.png](runs/spare.png), with its
 congestion map [runs/spare-congestion.png](runs/spare-congestion.png) and its
@@ -435,7 +442,9 @@ Other targets:
 | `make spare-metal1-checks`, `spare-metal1-crosstalk` | the project's checks on ECO 1's layout; setup and hold with crosstalk through the pins that ECO 1 moved, on the base and on the ECO |
 | `make spare-map` | writes the spare map `doc/spare_map.csv` (every spare's cluster, name, type and place) from the base's routed DEF |
 | `make spare-metal1-bench-on-base`, `fast-lp-p1-bench`, `spare-code-hold-bench` | ECO 1's status test on the base, where it must fail; the bench on the copy with review row P1's bad gate, where it must fail by a mismatch; the base's bench on a copy whose code bank 1 read register loads in held cycles, where the stall run on bank 1 alone must fail |
-| `make mutant-proofs`, `mutant-proofs-bad` | the properties behind the six surviving mutants, proved by k-induction on the base's RTL; each property seen to fail on an edited copy |
+| `make mutant-proofs`, `mutant-proofs-bad`, `mutant-proofs-spare-metal2` | the properties behind the six surviving mutants, proved by k-induction on the base's RTL; each property seen to fail on an edited copy of the base's RTL; the same 16 properties proved on ECO 2's RTL |
+| `make eco-ci`, `layout-md5`, `layout-md5-bad` | CI's step for the 3.2 layouts: the base laid out in full, ECO 1 and ECO 2 applied, their DEFs compared with the released ones, both ECOs extracted and checked; the DEF comparison alone; that comparison seen to fail on a changed copy |
+| `make crosstalk-bad` | the crosstalk timing's annotation check seen to stop on ECO 2's extraction without one loaded net's parasitics |
 | `make spare-metal2`, `spare-metal2-checks`, `spare-metal2-crosstalk`, `spare-metal2-picture` | ECO 2 on ECO 1's routed database, in a database of its own; the project's checks on its layout with the reset clear check and the masks against ECO 1 (`spare-metal2-masks`); setup and hold with crosstalk through the changed reset nets, on ECO 1 and ECO 2; the picture of its changed nets (`runs/spare-metal2.png`) |
 | `make reset-clear-check`, `reset-clear-check-bad`, `reset-clear-ci` | the reset clear check on a netlist (`RESET_CLEAR_NETLIST`); the check seen to fail on ECO 1's netlist and on copies of ECO 2's with a clear put back; the same in CI on the synthesised netlists |
 | `make spare-metal1-picture` | draws the nets that ECO 1 rewires and their cells (`runs/spare-metal1.png`) |
