@@ -425,11 +425,17 @@ is synthesised and the reset clear check must pass on its netlist and fail on
 the base's netlist of CI and on copies of ECO 2's with one register's clear
 put back (`make reset-clear-ci`). Last come the bench
 test that a code bank 1 read register loading in held cycles must fail (`make
-spare-code-hold-bench`) and the proofs behind the surviving mutants (`make
-mutant-proofs`). From a clean clone with an empty home folder and no other
-environment than `PATH` it took 9 min 59 s at commit 1aee65c, 11 min 50 s
-at commit c3a7521 and 12 min 24 s at commit f206886, exit 0 each time (later commits change this README only), and
-before the reset clear tests 8 min 18 s at commit 5cdfbfd and 10 min 25 s at
+spare-code-hold-bench`), the proofs behind the surviving mutants on the base's
+RTL and on ECO 2's (`make mutant-proofs mutant-proofs-spare-metal2`), and the
+3.2 layouts (`make eco-ci`): the base laid out in full, ECO 1 and ECO 2
+applied to it, the three final DEFs compared with the released ones byte for
+byte and that comparison seen to fail on a changed copy, both ECOs extracted
+by the sign-off's parasitics check alone, and their project checks side by
+side. From a clean clone with an empty home folder and no other environment
+than `PATH` it took 21 min 5 s at commit b3bf358, exit 0 (later commits
+change the records and this README only); before the 3.2 layouts joined it,
+9 min 59 s at commit 1aee65c, 11 min 50 s at commit c3a7521 and 12 min 24 s
+at commit f206886, exit 0 each time, and before the reset clear tests 8 min 18 s at commit 5cdfbfd and 10 min 25 s at
 commit 9841b4f; the three-level form had taken
 18 min 1 s at commit 2001b59, and four levels one after the other on cores 0
 to 7 had taken 17 min 1 s at commit 7db8adb.
