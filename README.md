@@ -432,8 +432,8 @@ applied to it, the three final DEFs compared with the released ones byte for
 byte and that comparison seen to fail on a changed copy, both ECOs extracted
 by the sign-off's parasitics check alone, and their project checks side by
 side. From a clean clone with an empty home folder and no other environment
-than `PATH` it took 21 min 5 s at commit b3bf358, exit 0 (later commits
-change the records and this README only); before the 3.2 layouts joined it,
+than `PATH` it took 21 min 5 s at commit b3bf358 and 21 min 22 s at commit
+83a5ea2, exit 0 both times (later commits change this README only); before the 3.2 layouts joined it,
 9 min 59 s at commit 1aee65c, 11 min 50 s at commit c3a7521 and 12 min 24 s
 at commit f206886, exit 0 each time, and before the reset clear tests 8 min 18 s at commit 5cdfbfd and 10 min 25 s at
 commit 9841b4f; the three-level form had taken
